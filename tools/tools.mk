@@ -1,0 +1,22 @@
+# ============================================================================
+# tools.mk  --  tool commands for the implementation flow
+# ============================================================================
+
+# Every recipe in the Makefile reaches a tool through these variables.
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+PNR_VERSION   := $(shell laypnr -version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# synthesis: the script reads its settings from the environment
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH          = gatesyn $(SYNTH_SCRIPT)
+
+# layout: OpenROAD commands, run by laypnr
+PNR            = laypnr -threads $(THREADS) -no_splash -no_init -exit
+
+# equivalence: reference and job are written by tools/equiv.sh
+EQUIV          = bash tools/equiv.sh
+
+# open tools
+VIEWER         = openroad -no_splash -no_init -exit
