@@ -162,6 +162,10 @@ The match stage and recirculation path around the block must keep these
 rules, and the testbench that stands in for them keeps them too.
 
 - Tags are unique among packets in the block or in recirculation.
+- Timestamps of the packets in the block or in recirculation lie within
+  2^31 - 1 of each other. Otherwise the age order of section 4.1 is cyclic,
+  entries on one key wait for each other, and nothing commits on that key
+  until age-out.
 - When ``dec_stall`` is high on the pins in cycle S, no new header
   (``hdr_replay`` = 0) may be on the pins in cycle S+3 or later, until
   ``dec_stall`` has been seen low. Replays are never stopped.
@@ -353,7 +357,8 @@ sender ignores ``dec_stall``, table full            packet deferred on its block
                                                     no entry, ``ORDER_ERRORS`` + 1; order on
                                                     its keys is then not assured
 replay lost or delayed past ``MAX_AGE``             entry freed, ``AGE_ERRORS`` + 1; a later
-                                                    replay is a new packet
+                                                    replay is a new packet, and if it finds
+                                                    the table full ``ORDER_ERRORS`` + 1
 BIST running on unit u, a header enables u          u is blocked for that packet (4.3 applies
                                                     as if hazard), so nothing is written
 instruction word rewritten while a packet           each packet uses the old or the new word
@@ -370,7 +375,12 @@ free. It rises at most one cycle after the ``dec_valid`` beat of the
 decision that left fewer than 10 free. With the match stage's 2-cycle
 reaction (section 2.2) at most 9 new packets reach a decision after that
 one, 4 already in the block and 5 on the pins, and each allocates at most
-one entry, so an obedient match stage never fills the table.
+one entry, so an obedient match stage never fills the table unless an entry
+has aged out. A replay whose entry aged out allocates again when it
+returns, and ``dec_stall`` does not stop replays, so after an age-out the
+table can be full even for an obedient sender, and that replay is counted
+in ``ORDER_ERRORS``. The margin is exact: the 10-entry threshold and the
+2-cycle reaction leave no spare entry.
 
 5 Configuration ring
 ====================
@@ -506,6 +516,8 @@ Port                 Dir   Width  Cycle        Meaning
 ``ctl_idle``         in    1      level        the unit is idle (5.2)
 ``ctl_bist_busy``    out   1      level        BIST is running
 ``ring_*``           both  18     ring         one hop of the ring
+``ring_address``     in    4      static       the unit's ring address,
+                                               tied to 1 + u at the top
 ``core_clk``,        in    1                   clocks
 ``ring_clk``
 ``core_rst_n``,      in    1                   synchronous resets from the top
