@@ -1,0 +1,245 @@
+# ============================================================================
+# Makefile  --  implementation flow of salu_unit and salu
+# ============================================================================
+
+THREADS := 4
+BUILD   := build
+PYTHON  ?= python3
+
+include tools/tools.mk
+include model/model.mk
+
+export FLOW_THREADS := $(THREADS)
+export FLOW_ROOT    := $(CURDIR)
+
+.DELETE_ON_ERROR:
+.PHONY: all unit unit-clock top unit-early top-early ci-flow check-floorplan unit-counts top-counts \
+        pictures clean-unit clean-top FORCE
+
+all: unit top
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR  := $(PLATFORM)/lib/NLDM
+
+RTL_FILES ?= $(wildcard rtl/*.v)
+UNIT_SDC  ?= constraints/salu_unit_func.sdc
+TOP_SDC   ?= constraints/salu_func.sdc
+
+SDC_salu_unit = $(UNIT_SDC)
+SDC_salu      = $(TOP_SDC)
+SDC_INPUTS   := $(sort $(wildcard constraints/*.sdc) $(UNIT_SDC) $(TOP_SDC))
+
+SIGNOFF_UNIT ?= signoff/salu_unit.toml
+SIGNOFF_TOP  ?= signoff/salu.toml
+
+# LVT gives the flops and clock buffers, so its libraries come first.
+define vt_libs
+$(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+endef
+corner_libs = $(call vt_libs,LVT,$(1)) $(call vt_libs,SLVT,$(1))
+CELL_LIBS := $(call corner_libs,SS)
+
+MACRO_LIB_SOURCE := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LIB        := $(BUILD)/macros/fakeregfile_128x64.lib
+ZERO_POWER       := macros/zero_power_lib.py
+
+# Flops without a scan twin, SLVT flops and the platform's barred cells stay out.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+            DFF*_ASAP7_75t_SL
+
+export FLOW_UNIT_BUILD := $(CURDIR)/$(BUILD)/salu_unit
+export FLOW_CELL_LIBS  := $(CELL_LIBS)
+export FLOW_MACRO_LIB  := $(MACRO_LIB)
+export FLOW_DONT_USE   := $(DONT_USE)
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten only
+# when that hash changes, so a stage reruns on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call pnr_stage,design,stage,input[,settings,log name])
+define pnr_stage
+	@mkdir -p $(@D)/logs; echo "== $(1) $(or $(5),$(2))"; start=$$(date +%s); \
+	$(4) FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$@ FLOW_BUILD=$(@D) FLOW_SDC=$(SDC_$(1)) \
+	$(PNR) flow/$(1)/$(2).tcl > $(@D)/logs/$(or $(5),$(2)).log 2>&1 || { tail -30 $(@D)/logs/$(or $(5),$(2)).log; exit 1; }; \
+	echo "$(or $(5),$(2)) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/times.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+
+$(BUILD)/macros/stamp: FORCE
+	$(call stamp,$(MACRO_LIB_SOURCE) $(ZERO_POWER),)
+
+$(MACRO_LIB): $(BUILD)/macros/stamp
+	$(PYTHON) $(ZERO_POWER) $(@D) --source $(MACRO_LIB_SOURCE)
+
+# ----------------------------------------------------------------------------
+# Unit partition
+# ----------------------------------------------------------------------------
+
+U := $(BUILD)/salu_unit
+
+unit: $(U)/4_place.def unit-counts
+
+unit-clock: $(U)/5_clock.def
+
+$(U)/stamp/synth: $(MACRO_LIB) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
+
+$(U)/1_synth.v: $(U)/stamp/synth
+	@mkdir -p $(U)/synth $(U)/logs
+	@echo "== salu_unit synth"
+	@start=$$(date +%s); \
+	SYNTH_TOP=salu_unit SYNTH_OUT_DIR=$(U)/synth SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX= \
+	SYNTH_SDC=$(UNIT_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTH) > $(U)/logs/synth.log 2>&1 || { tail -30 $(U)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(U)/logs/times.txt
+	cp $(U)/synth/salu_unit.v $@
+
+$(U)/stamp/floorplan: $(U)/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/floorplan.tcl flow/scan/swap.tcl,$(PNR_VALUES))
+
+$(U)/2_floorplan.odb: $(U)/stamp/floorplan
+	$(call pnr_stage,salu_unit,floorplan,$(U)/1_synth.v)
+
+$(U)/stamp/power: $(U)/2_floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/power.tcl,$(PNR_VALUES))
+
+$(U)/3_power.odb: $(U)/stamp/power
+	$(call pnr_stage,salu_unit,power,$(U)/2_floorplan.odb)
+
+$(U)/stamp/place: $(U)/3_power.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/place.tcl flow/scan/stitch.tcl,$(PNR_VALUES))
+
+$(U)/4_place.odb: $(U)/stamp/place
+	$(call pnr_stage,salu_unit,place,$(U)/3_power.odb)
+
+$(U)/stamp/clock: $(U)/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/clock.tcl,$(PNR_VALUES))
+
+$(U)/5_clock.odb: $(U)/stamp/clock
+	$(call pnr_stage,salu_unit,clock,$(U)/4_place.odb)
+
+$(U)/stamp/views: $(U)/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
+
+# One session a corner, so that each view holds its own corner's delays.
+$(U)/views/salu_unit.lef: $(U)/stamp/views
+	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=slow,abstract_slow)
+	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=typical FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=fast FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+
+# Every stage writes its DEF beside its database.
+$(U)/%.def: $(U)/%.odb ;
+
+unit-counts: $(U)/1_synth.v
+	@$(PYTHON) scripts/count_cells.py $(U)/1_synth.v --json $(U)/reports/synth_cells.json
+
+unit-early: $(U)/4_place.def
+	signoff run $(SIGNOFF_UNIT) --early $(U)/4_place.def
+
+check-floorplan: $(U)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(U)/4_place.def --settings $(U)/floorplan.json \
+	    --chains $(U)/scan/chains.json
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The unit through placement, its constraint and supply checks, the floorplan
+# rules, and an equivalence proof of the placed netlist.
+ci-flow: $(U)/checks.txt $(U)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(U)/4_place.def --settings $(U)/floorplan.json \
+	    --chains $(U)/scan/chains.json
+	$(EQUIV) salu_unit $(U)/4_place.v "$(RTL_FILES)" $(U)/equiv
+
+$(U)/checks.txt: $(U)/4_place.odb FORCE
+	$(call pnr_stage,salu_unit,checks,$(U)/4_place.odb)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+T := $(BUILD)/salu
+UNIT_VIEWS := $(U)/views/salu_unit.lef $(U)/views/salu_unit_slow.lib
+
+top: $(T)/4_place.def $(T)/bumps.toml top-counts
+
+$(T)/stamp/synth: $(MACRO_LIB) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
+
+$(T)/1_synth.v: $(T)/stamp/synth
+	@mkdir -p $(T)/synth $(T)/logs
+	@echo "== salu synth"
+	@start=$$(date +%s); \
+	SYNTH_TOP=salu SYNTH_OUT_DIR=$(T)/synth SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX=salu_unit \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTH) > $(T)/logs/synth.log 2>&1 || { tail -30 $(T)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
+	cp $(T)/synth/salu.v $@
+
+$(T)/stamp/floorplan: $(T)/1_synth.v $(U)/views/salu_unit.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(U)/floorplan.json $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/floorplan.tcl flow/salu/pin_order.txt flow/scan/swap.tcl,$(PNR_VALUES))
+
+$(T)/2_floorplan.odb: $(T)/stamp/floorplan
+	$(call pnr_stage,salu,floorplan,$(T)/1_synth.v)
+
+$(T)/stamp/power: $(T)/2_floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(U)/power.json $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/power.tcl,$(PNR_VALUES))
+
+$(T)/3_power.odb: $(T)/stamp/power
+	$(call pnr_stage,salu,power,$(T)/2_floorplan.odb)
+
+$(T)/stamp/place: $(T)/3_power.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/place.tcl flow/scan/stitch.tcl,$(PNR_VALUES))
+
+$(T)/4_place.odb: $(T)/stamp/place
+	$(call pnr_stage,salu,place,$(T)/3_power.odb)
+
+$(T)/%.def: $(T)/%.odb ;
+
+$(T)/stamp/bumps: $(T)/3_power.def FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(T)/power.json scripts/bump_sources.py,)
+
+$(T)/bumps.toml: $(T)/stamp/bumps
+	$(PYTHON) scripts/bump_sources.py $(T)/3_power.def $(T)/power.json $@
+
+top-counts: $(T)/1_synth.v
+	@$(PYTHON) scripts/count_cells.py $(T)/1_synth.v --json $(T)/reports/synth_cells.json
+
+top-early: $(T)/4_place.def
+	signoff run $(SIGNOFF_TOP) --early $(T)/4_place.def -D unit_views=$(U)/views
+
+pictures: $(U)/4_place.def $(T)/4_place.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(U)/4_place.def LAYOUT_PNG=$(U)/4_place.png \
+	    $(VIEWER) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(T)/4_place.def LAYOUT_PNG=$(T)/4_place.png \
+	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.25 $(VIEWER) scripts/layout_image.tcl
+
+clean-unit:
+	rm -rf $(U)
+
+clean-top:
+	rm -rf $(T)
+
+FORCE:

@@ -1,0 +1,261 @@
+.. ============================================================================
+.. floorplan.rst  --  outlines, macro row, pins and supply grids
+.. ============================================================================
+
+==============================
+Labuan-SALU floorplan
+==============================
+
+The top ``salu`` is a rectangle whose west edge is 1.5 times its north edge.
+Eight placed copies of the hardened unit ``salu_unit`` stand in one column
+against its east margin, unit 0 at the north, and the top's own logic fills
+the spine between them and the west edge. Every size below is derived by the
+layout scripts from the synthesized netlist at each run, so the figures
+given here are those of the current netlist and move with it. The scripts
+are in ``flow/``, and the way to run them is in ``tools/README.rst``.
+
+1 Unit outline
+==============
+
+1.1 Area
+--------
+
+The unit's area A holds its cells and macros at 54% utilization of the final
+layout. Cells count at the size of their scan twins, which replace the plain
+flops after the floorplan, and an allowance of 24% covers what the layout
+adds to the scan netlist: taps and the endcaps of the short channel rows,
+the clock trees, and timing and hold repair.
+
+    A = (1.24 x cell area + macro area) / 0.54
+
+The table below gives the current figures.
+
+=====================================  ==============
+Quantity                               Value
+=====================================  ==============
+cell area, scan flops counted          853.7 um2
+macro area, 8 x 8.36 x 33.6 um         2,247.2 um2
+A                                      6,121.7 um2
+=====================================  ==============
+
+1.2 Height and width
+--------------------
+
+The unit height h is the smallest whole number of 0.27 um rows, at least 160
+(43.2 um), that leaves the top's spine at least 30 um wide. With N units, an
+8 um channel between units and a 6 um die margin, the top's height and width
+follow from h, and the unit's width is A / h.
+
+    H = N h + 8 (N - 1) + 2 x 6          W = H / 1.5
+
+    unit width = A / h          spine = W - 2 x 6 - unit width
+
+The spine must carry about 950 vertical nets at mid-height, so 30 um is its
+least width. A unit narrower than its macro row would set the width by the
+row instead, and the utilization would then fall below its target. The
+table below gives the result for N = 8.
+
+=====================================  ==============
+Quantity                               Value
+=====================================  ==============
+h                                      160 rows, 43.2 um
+H by the formula                       413.6 um
+W by the formula                       275.7 um
+A / h, rounded up to 0.432 um          142.128 um
+spine                                  121.6 um
+macro row with its channels            104.248 um
+=====================================  ==============
+
+The height stays at 160 rows for every N from 6 to 8, because a smaller N
+shortens the die and so narrows W, but the spine still exceeds 30 um with
+this unit width. The width is rounded to 0.432 um, a whole number of sites,
+M3 tracks and M5 tracks.
+
+2 Unit layout
+=============
+
+2.1 Macro row
+-------------
+
+The eight ``fakeregfile_128x64`` banks are found by their master and placed
+in one row against the north edge, banks 0 to 7 from west to east, flush
+with the east edge less the keep-out. Each pair faces its pin edges into a
+shared pin channel: the west macro of a pair is mirrored (MY) so that its
+pins face east, and the east macro is unmirrored (R0). Pairs stand back to
+back. The macros' bottom edge is at 9.6 um, a whole number of M4 tracks, so
+that their pins lie on track.
+
+The pin channel carries every signal net of its two macros south, on M3
+(27.8 tracks per um) and M5 (20.8 tracks per um), of which half is taken as
+usable beside a full pin edge. A pair has 212 distinct signal nets, because
+write data and addresses are shared.
+
+    channel = 212 / (0.5 x (27.8 + 20.8)) = 8.7 um, rounded up to 9.072 um
+
+A keep-out of 1.08 um (four rows) surrounds each macro. The channels hold at
+most 30% cells, for the port and hold buffers of the macro pins, a few per
+input. The datapath fills the 8.5 um of rows below the macros, and the
+index, hazard and ring logic fills the 37.9 um west of the macro row, next
+to the ports.
+
+2.2 Taps, rows and layers
+-------------------------
+
+Taps are placed at most 25 um apart, with a tap at both ends of every row
+piece, so every cell lies within the kit's 30 um of a tap along both wells.
+Signal routing is limited to M2 to M6 (clocks M4 to M6), and the unit uses
+no layer above M6.
+
+2.3 Pins
+--------
+
+All unit ports lie on the west edge, on M4, at a pitch of 0.192 um, in
+groups from north to south as listed below. The order puts each group
+beside the logic that registers it.
+
+==========================================  =======================================
+Group, north to south                       Logic beside it
+==========================================  =======================================
+``ring_*``, ``ring_rst_n``, ``ctl_*``       ring node
+``hz_index``, ``hz_match``, ``cm_*``,       index fold, hazard compare, pipe
+``xb_valid``, ``xb_instr_sel``,             control
+``xb_index``
+``ring_clk``, ``core_clk``, ``core_rst_n``  clock roots and reset capture, at
+``scan_en``, ``test_mode``, ``scan_*``      mid-height
+``xb_opa``, ``xb_opb``, ``res_valid``,      datapath under the macros
+``res_data``
+==========================================  =======================================
+
+2.4 Supply grid
+---------------
+
+The unit may drop 0.6% of the supply on each net between its M6 supply pins
+and its cells. Of this, half is given to the M1 and M2 rails between M5
+straps, 30% to the M5 straps between M6 straps, and the rest to the vias.
+The current density j of the logic comes from the netlist's power with
+every input toggling each cycle, at the typical supply.
+
+A rail pair of resistance r per um, fed from both ends by straps of its net
+a pitch p apart and loaded by a row of height 0.27 um, drops
+j x 0.27 x r x p^2 / 8. The same form gives the M6 pitch from the M5 strap's
+resistance and the current of the M5 pitch that it carries.
+
+====================================  ============================
+Quantity                              Value
+====================================  ============================
+logic power estimate                  13.8 mW
+j                                     5.05 uA/um2
+drop budget a net                     4.2 mV
+rails, M1 and M2 in parallel          27.9 ohm/um
+M5 straps, 0.12 um wide               3.86 ohm/um
+M5 pitch a net                        20.736 um
+M6 pitch a net, 0.288 um wide         4.86 um
+M5 pitch a net over the macros        4.176 um
+====================================  ============================
+
+Over each macro every net gets two M5 straps, which cross the macro's M4
+supply stripes and join them by vias, so each stripe is fed from both
+halves. The M6 straps are the unit's supply pins.
+
+The layout tool's static analysis of the unit after its clock trees, fed at
+the M6 pins at the typical corner with every input toggling, does not
+confirm this grid. The table below gives its worst drop, without the
+macros' power, for the derived grid and for denser M5 straps.
+
+=====================================  ============  ============
+M5 pitch a net, M6 pitch a net         VDD           VSS
+=====================================  ============  ============
+20.736 um, 4.86 um (derived)           5.1%          7.1%
+5.184 um, 4.86 um                      1.5%          3.3%
+2.592 um, 4.86 um                      1.1%          2.4%
+=====================================  ============  ============
+
+With the rails' resistance set to nearly zero the derived grid drops 0.7%
+on VDD, so the rails carry most of the drop. The model above underrates it,
+in part because the cells under the macros and at the west end draw several
+times the average current density. The grid is therefore not settled, and
+the sign-off drop check decides it.
+
+2.5 Scan chains
+---------------
+
+The plain flops become scan flops after the floorplan, and the chains are
+stitched after a first global placement. The unit has four chains: chains 0
+to 2 on ``core_clk`` and chain 3 on ``ring_clk``. Each domain's flops are cut
+into bands of equal count from north to south, and each chain runs east
+along one half of its band and back west along the other, so that it starts
+and ends near its ports. No chain ends on a synchronizer's first stage, and
+the reset synchronizers' flops stay outside every chain. The scan flop has
+only an inverting output, so a chain of odd length ends in an inverter at
+its ``scan_out`` and every chain passes its input bit through unchanged.
+``chains.json`` beside the layout lists each chain's flops in order.
+
+3 Top layout
+============
+
+3.1 Outline and units
+---------------------
+
+The top's height is rounded up so that the width is a whole number of
+2.16 um steps and the height exactly 1.5 times the width, which adds a
+little to the margins. The units are placed from the north margin down,
+each on a whole row, so the channels between them are 8.1 um. The table
+below gives the current result.
+
+==================================  ==================
+Quantity                            Value
+==================================  ==================
+die                                 276.48 x 414.72 um
+units                               142.128 x 43.2 um
+channel between units               8.1 um
+spine                               122.3 um
+==================================  ==================
+
+3.2 Pins
+--------
+
+The header, decision and result pins lie on the west edge, alternately on M4
+and M6, in the order of ``flow/salu/pin_order.txt``. That file gives each pin
+a band. The result lane of unit u lies beside unit u, 0.384 um apart, and the
+header, decision and result control pins lie at mid-height beside the
+header register, crossbar and decision logic, 0.144 um apart. Bands keep
+their order and are pushed apart where they would overlap. Clocks, resets,
+ring and test pins lie on M5 at the south edge, centred on the spine.
+
+3.3 Supply grid
+---------------
+
+The top's grid is listed below, from the units up.
+
+======  ==========================  =============================================
+Layer   Straps                      Connects
+======  ==========================  =============================================
+M1, M2  rails                       the spine's cells
+M5, M6  unit pitches, spine and     rails to M7
+        channels only
+M7      0.544 um, 10.8 um a net     the spine's M6 and every unit's M6 pins
+M8      1.6 um, 24 um a net         M7 to M9
+M9      1.6 um, one a bump column   the bumps
+======  ==========================  =============================================
+
+Bumps stand on a 48 um grid centred on the die, 6 columns by 9 rows. Each
+column holds one net, VDD and VSS columns alternating from the west, so the
+M9 strap under a column carries its bumps' net. Each bump is fed as a 16 um
+pad on its strap: ``scripts/bump_sources.py`` reads the straps from the top's
+layout and writes the feed points, 2 um apart along each pad, as the
+sign-off configuration's power sources. It fails if a column holds straps
+of two nets or none, if the nets do not alternate, or if a pad runs off its
+strap.
+
+Vias above M5 take the spacing of the design rules: V6 and V7 cuts at
+0.078 um pitch and V8 cuts at 0.114 um.
+
+4 Checks
+========
+
+``scripts/check_floorplan.py`` holds the placed unit to these rules: the
+outline and row count, the planned utilization within 1% of 54%, the placed
+utilization below it, the macro row at the north edge with its orientations,
+channels and back-to-back pairs, the keep-outs, every port on the west edge
+on M4 in the floorplan's order, no layer above M6, the spine and channel
+widths, and the four chains with their clocks, links, ends and polarity.

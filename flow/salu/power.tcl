@@ -1,0 +1,133 @@
+# ============================================================================
+# power.tcl  --  salu supply grid from the bumps to the units
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/salu/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core_x     [expr {double([$core xMin]) / $dbu}]
+set core_y     [expr {double([$core yMin]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Bump grid
+# ----------------------------------------------------------------------------
+
+# Bumps on a 48 um grid, centred on the die, at least half a pad from its
+# edge. Each column holds one net, VDD and VSS columns alternating from the
+# west, so every M9 strap under a column carries its bumps' net.
+set bump_pitch 48.0
+set pad_size   16.0
+set columns    [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set bump_rows  [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
+set bump_x0    [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0    [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# ----------------------------------------------------------------------------
+# Strap sizes
+# ----------------------------------------------------------------------------
+
+# The spine's logic is as dense as the unit's, so its M5 and M6 straps take
+# the unit's pitches.
+set unit_power_file [open $::env(FLOW_UNIT_BUILD)/power.json]
+set unit_power [read $unit_power_file]
+close $unit_power_file
+regexp {"m5_pitch_um": ([0-9.]+)} $unit_power -> m5_pitch
+regexp {"m6_pitch_um": ([0-9.]+)} $unit_power -> m6_pitch
+
+set m5_width 0.12
+set m6_width 0.288
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 24.0
+set m9_width 1.6
+
+# Vias above M5 get the deck's cut spacing: V6 and V7 cuts of 32 nm need
+# 45 nm between them, and V8 cuts take the pitch that the GDS check passed.
+set v6_cut_pitch {0.078 0.078}
+set v7_cut_pitch {0.078 0.078}
+set v8_cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name top
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
+    -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
+    -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -pitch $m8_pitch -offset [expr {$bump_y0 - $core_y}] -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x}] -starts_with POWER \
+    -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $v7_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# Over each unit the M7 straps land on the unit's M6 supply pins.
+define_pdn_grid -name units -macro -cells salu_unit -halo {0 0 0 0}
+add_pdn_stripe -grid units -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_connect -grid units -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid units -layers {M7 M8} -cut_pitch $v7_cut_pitch
+
+pdngen
+
+# The M9 straps reach the die edge, where the grid would take them for block
+# pins. The top is fed only at its bumps, so these pins go.
+foreach net {VDD VSS} {
+    foreach port [[$block findNet $net] getBTerms] {
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        odb::dbBTerm_destroy $port
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supply checks
+# ----------------------------------------------------------------------------
+
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set kind [[$pin getMTerm] getSigType]
+        if {($kind eq "POWER" || $kind eq "GROUND") && [$pin getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply > 0} {
+    error "$open_supply supply pins without a net"
+}
+
+# The grid is judged from the bumps, which are no pins of the block.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -dont_require_terminals
+}
+
+set settings [open $build/power.json w]
+puts $settings [format {{"bump_pitch_um": %.3f, "pad_um": %.3f, "bump_x0_um": %.3f, "bump_y0_um": %.3f, "columns": %d, "rows": %d, "first_column": "VDD", "m9_width_um": %.3f}} \
+    $bump_pitch $pad_size $bump_x0 $bump_y0 $columns $bump_rows $m9_width]
+close $settings
+
+save_stage $::env(FLOW_OUTPUT)
