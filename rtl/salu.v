@@ -352,10 +352,13 @@ module salu #(
     reg [4:0]           quiet_cycles;
     reg [NUM_UNITS-1:0] ctl_idle;
 
+    // The count restarts from the header on the pins, so the stage stops
+    // being idle at the edge that samples it and a BIST start cannot be
+    // accepted after the header's decision has passed.
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             quiet_cycles <= 5'd16;
-        end else if (header_valid) begin
+        end else if (hdr_valid) begin
             quiet_cycles <= 5'd0;
         end else if (!quiet_cycles[4]) begin
             quiet_cycles <= quiet_cycles + 5'd1;
