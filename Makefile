@@ -46,6 +46,7 @@ $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
 endef
 corner_libs = $(call vt_libs,LVT,$(1)) $(call vt_libs,SLVT,$(1))
 CELL_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
 
 MACRO_LIB_SOURCE := $(LIB_DIR)/fakeregfile_128x64.lib
 MACRO_LIB        := $(BUILD)/macros/fakeregfile_128x64.lib
@@ -135,10 +136,11 @@ $(U)/4_place.odb: $(U)/stamp/place
 	$(call pnr_stage,salu_unit,place,$(U)/3_power.odb)
 
 $(U)/stamp/clock: $(U)/4_place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/clock.tcl,$(PNR_VALUES))
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/clock.tcl,$(PNR_VALUES) $(FAST_LIBS))
 
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
 $(U)/5_clock.odb: $(U)/stamp/clock
-	$(call pnr_stage,salu_unit,clock,$(U)/4_place.odb)
+	$(call pnr_stage,salu_unit,clock,$(U)/4_place.odb,FLOW_FAST_LIBS="$(FAST_LIBS)")
 
 $(U)/stamp/views: $(U)/4_place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
@@ -184,6 +186,10 @@ T := $(BUILD)/salu
 UNIT_VIEWS := $(U)/views/salu_unit.lef $(U)/views/salu_unit_slow.lib
 
 top: $(T)/4_place.def $(T)/bumps.toml top-counts
+
+# The committed copy of the feed points is held to the built one by sign-off.
+bumps: $(T)/bumps.toml
+	cp $(T)/bumps.toml signoff/salu_bumps.toml
 
 $(T)/stamp/synth: $(MACRO_LIB) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
@@ -243,3 +249,11 @@ clean-top:
 	rm -rf $(T)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

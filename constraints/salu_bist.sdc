@@ -1,0 +1,33 @@
+# ============================================================================
+# salu_bist.sdc  --  top level, memory BIST mode
+# ============================================================================
+
+set salu_mode   bist
+set core_period 943
+set ring_period 4000
+
+if {![info exists salu_sdc_dir]} {
+    set salu_sdc_dir constraints
+}
+
+source $salu_sdc_dir/salu_clocks.sdc
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# BIST runs from the ring in function, with scan and test controls static.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Every unit runs BIST in this mode. The units' BIST busy outputs, driven by
+# their busy registers, are held high so that the stall and block paths of
+# the top are timed as during a run.
+set_case_analysis 1 [get_pins {g_unit[*].u_unit/ctl_bist_busy}]
+
+# ----------------------------------------------------------------------------
+# Ports and crossings
+# ----------------------------------------------------------------------------
+
+source $salu_sdc_dir/salu_ports.sdc
+source $salu_sdc_dir/salu_crossings.sdc
