@@ -45,7 +45,40 @@ module salu_decision_entry #(
     // Stamps exactly 2^31 apart are level, like equal ones, so level is the
     // equality of the low 31 bits and before needs only bit 31 of the
     // distance, the borrow of the low bits folded into the top bit.
-    wire distance_sign = lookup_timestamp[31] ^ timestamp_q[31] ^ (lookup_timestamp[30:0] < timestamp_q[30:0]);
+    // The borrow is built as a tree over 4-bit groups, because a plain
+    // compare is mapped as a 31-stage carry chain that misses the cycle.
+    function less_than_31;
+        input [30:0] left;
+        input [30:0] right;
+        reg   [31:0] wide_left;
+        reg   [31:0] wide_right;
+        reg   [7:0]  group_less;
+        reg   [7:0]  group_equal;
+        reg   [3:0]  pair_less;
+        reg   [3:0]  pair_equal;
+        reg   [1:0]  quad_less;
+        reg          quad_equal;
+        integer      g;
+        begin
+            wide_left  = {1'b0, left};
+            wide_right = {1'b0, right};
+            for (g = 0; g < 8; g = g + 1) begin
+                group_less[g]  = wide_left[4 * g +: 4] < wide_right[4 * g +: 4];
+                group_equal[g] = wide_left[4 * g +: 4] == wide_right[4 * g +: 4];
+            end
+            for (g = 0; g < 4; g = g + 1) begin
+                pair_less[g]  = group_less[2 * g + 1] | (group_equal[2 * g + 1] & group_less[2 * g]);
+                pair_equal[g] = group_equal[2 * g + 1] & group_equal[2 * g];
+            end
+            for (g = 0; g < 2; g = g + 1) begin
+                quad_less[g] = pair_less[2 * g + 1] | (pair_equal[2 * g + 1] & pair_less[2 * g]);
+            end
+            quad_equal   = pair_equal[3] & pair_equal[2];
+            less_than_31 = quad_less[1] | (quad_equal & quad_less[0]);
+        end
+    endfunction
+
+    wire distance_sign = lookup_timestamp[31] ^ timestamp_q[31] ^ less_than_31(lookup_timestamp[30:0], timestamp_q[30:0]);
 
     assign stamp_level  = (lookup_timestamp[30:0] == timestamp_q[30:0]);
     assign stamp_before = ~distance_sign & ~stamp_level;
