@@ -1,0 +1,94 @@
+{
+  "top": "salu_unit",
+  "files": [
+    "rtl/salu_unit.v",
+    "rtl/salu_unit_pipe.v",
+    "rtl/salu_unit_fold.v",
+    "rtl/salu_unit_lane.v",
+    "rtl/salu_unit_banks.v",
+    "rtl/salu_bank.v",
+    "rtl/salu_unit_bist.v",
+    "rtl/salu_unit_registers.v",
+    "rtl/salu_ring_node.v",
+    "rtl/salu_sync.v",
+    "rtl/salu_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "salu_tb",
+    "files": [
+      "rtl/salu.v",
+      "rtl/salu_config.v",
+      "rtl/salu_crossbar.v",
+      "rtl/salu_decision.v",
+      "rtl/salu_decision_entry.v",
+      "rtl/salu_reset_sync.v",
+      "tb/salu_ref_model.sv",
+      "tb/salu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=hotflow +seed=1",
+      "+test=wrap +seed=2",
+      "+test=order",
+      "+test=pressure +seed=3",
+      "+test=disobey +seed=4",
+      "+test=ageout",
+      "+test=core_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=registers",
+      "+test=bist +seed=7"
+    ],
+    "instance": "dut.g_unit[0].u_unit"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/salu_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": "macros/fakeregfile_128x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/salu_unit_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
