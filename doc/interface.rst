@@ -20,13 +20,13 @@ verify the block from. Sizes are for ``NUM_UNITS`` = 8.
 The block has two clocks, asynchronous to each other. The table below lists
 them with their resets.
 
-=============  ========  ============  ===================================================
-Clock          Period    Reset         Contents
-=============  ========  ============  ===================================================
-``core_clk``   0.943 ns  ``core_rst_n`` header pipe, crossbar, deferred-key table,
-                                       units' read-modify-write pipes, BIST, configuration
-``ring_clk``   4.0 ns    ``ring_rst_n`` configuration ring nodes in the top and every unit
-=============  ========  ============  ===================================================
+==============  ========  ==============  ===================================================
+Clock           Period    Reset           Contents
+==============  ========  ==============  ===================================================
+``core_clk``    0.943 ns  ``core_rst_n``  header pipe, crossbar, deferred-key table,
+                                          units' read-modify-write pipes, BIST, configuration
+``ring_clk``    4.0 ns    ``ring_rst_n``  configuration ring nodes in the top and every unit
+==============  ========  ==============  ===================================================
 
 Both resets are active low and asynchronous at the pins. Each enters a
 two-stage synchronizer in the top, and the logic behind it is reset
@@ -142,7 +142,9 @@ Port                         Dir    Width  Meaning
 Cycle 0 is the cycle after the rising edge that samples the header. The
 decision for a valid header is on ``dec_*`` in cycle 5, so header to
 decision is 5 cycles counted in edges (the limit is 6), and the result is on
-``res_*`` in cycle 8. Every valid header gives exactly one ``dec_valid`` and
+``res_*`` in cycle 8. While ``dec_valid`` is 0, ``dec_recirc`` and
+``dec_unit_mask`` are 0, and while ``res_valid`` is 0, ``res_unit_valid``
+and ``res_data`` are 0. Every valid header gives exactly one ``dec_valid`` and
 one ``res_valid`` beat, in header order, one per cycle at most. The block
 never stops accepting headers. Throughput is one header and one update per
 unit every cycle.
@@ -404,8 +406,9 @@ Byte    Contents
 ======  =====================================================================
 
 The host sends status 00. A node that does not own the address passes every
-byte on unchanged after one ``ring_clk`` cycle, so a frame that no node owns
-reaches ``ring_out_*`` unchanged 10 cycles after it entered. The node that
+byte on unchanged after one ``ring_clk`` cycle, so a byte of a frame that no
+node owns, on ``ring_in_*`` in cycle k, is on ``ring_out_*`` unchanged in
+cycle k + 10. The node that
 owns the address takes the frame off the ring, performs the access in the
 core domain, and sends the frame on with status 01 (done) or 10 (refused),
 within 64 ``ring_clk`` cycles of its last byte. A read returns the register
@@ -418,18 +421,18 @@ dropped.
 
 The top's registers are listed below. All are in the core domain.
 
-=============  ======  ====  ========  =======================================
-Register       Addr    R/W   Reset     Contents
-=============  ======  ====  ========  =======================================
-``CTRL``       0x00    RW    0x1       bit 0 ``HOLD``: forces ``dec_stall``
-``STATUS``     0x01    R     --        bits 4:0 free entries, bit 5 stage
-                                       idle, bits 13:6 BIST running per unit
-``MAX_AGE``    0x02    RW    0x7FFF    bits 14:0, in core cycles
-``ORDER_ERRORS`` 0x03  RW    0x0       bits 15:0, saturating; a write clears
-``AGE_ERRORS`` 0x04    RW    0x0       bits 15:0, saturating; a write clears
-``XSEL[u][s]`` 0x20 +  RW    0x0       bits 2:0 index field, bits 6:3 operand
-               4u + s                  A source, bits 10:7 operand B source
-=============  ======  ====  ========  =======================================
+================  ========  ====  ========  =======================================
+Register          Addr      R/W   Reset     Contents
+================  ========  ====  ========  =======================================
+``CTRL``          0x00      RW    0x1       bit 0 ``HOLD``: forces ``dec_stall``
+``STATUS``        0x01      R     --        bits 4:0 free entries, bit 5 stage
+                                            idle, bits 13:6 BIST running per unit
+``MAX_AGE``       0x02      RW    0x7FFF    bits 14:0, in core cycles
+``ORDER_ERRORS``  0x03      RW    0x0       bits 15:0, saturating; a write clears
+``AGE_ERRORS``    0x04      RW    0x0       bits 15:0, saturating; a write clears
+``XSEL[u][s]``    0x20 +    RW    0x0       bits 2:0 index field, bits 6:3 operand
+                  4u + s                    A source, bits 10:7 operand B source
+================  ========  ====  ========  =======================================
 
 The stage is idle when ``HOLD`` is 1 and no valid header has been sampled in
 the last 16 core cycles. A unit is idle when the stage is idle and no table

@@ -1,0 +1,203 @@
+.. ============================================================================
+.. spec.rst  --  Labuan-SALU design specification and plan
+.. ============================================================================
+
+================================
+Labuan-SALU design specification
+================================
+
+Labuan-SALU is the stateful ALU stage of a programmable switch pipeline. The
+chip has four pipes of twelve match-action stages, and each stage carries one
+of these blocks. Every core cycle the block accepts one header from the
+match stage, gives each of eight stateful units an index and two operands,
+and lets each unit read, update and write back a 64-bit register pair. A
+packet whose key has an older update still pending is recirculated, and later
+packets to that key follow it in timestamp order. The block is built in ASAP7
+for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, registers and every outcome that verification needs are stated in
+*Labuan-SALU interface*. This document gives the structure, the pipeline, the
+floorplan and clocking, and the derivation of the main sizes and margins.
+
+1 Levels and names
+==================
+
+The design has two levels and one ECO configuration. The table below lists
+them.
+
+=====================  =============  ================================
+Level                  Module         Sign-off configuration
+=====================  =============  ================================
+Top                    ``salu``       ``signoff/salu.toml``
+Unit partition         ``salu_unit``  ``signoff/salu_unit.toml``
+IR ECO on the top      ``salu``       ``signoff/salu_ir_eco.toml``
+=====================  =============  ================================
+
+The top holds the header pipe, one operand crossbar for each unit, the
+deferred-key table with the decision logic, the result registers, the
+top's ring node and the reset synchronizers. The unit is one hardened
+partition, placed ``NUM_UNITS`` = 8 times.
+
+The unit's RTL is identical in every copy. Its ring address comes from a
+port tied at the top, so one layout serves all eight.
+
+2 Clocks, resets and modes
+==========================
+
+``core_clk`` (0.943 ns) runs the header pipe, crossbar, table, the units'
+read-modify-write pipes, BIST and the configuration registers. ``ring_clk``
+(4.0 ns) runs the configuration ring nodes. The two are asynchronous. Every
+crossing is a four-phase request and acknowledge through ``salu_sync``, with
+the data held stable in the sending domain while the request is up.
+
+Each reset pin enters a two-stage synchronizer (``salu_reset_sync``), whose
+output feeds one distribution register in the top. That register resets the
+top's logic synchronously and drives the units' reset ports, and each unit
+captures its reset in one register of its own. Every clock gate's enable is
+forced on while its domain is in reset, so synchronous resets reach gated
+flops.
+
+The three timing modes are listed below.
+
+=========  ===================================  ================================
+Mode       Clocks                               Case analysis
+=========  ===================================  ================================
+``func``   both at speed                        ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  both at 10 ns                        ``scan_en`` = 1, ``test_mode`` = 1
+``bist``   both at speed                        each unit's BIST running register
+                                                held at 1
+=========  ===================================  ================================
+
+3 Pipeline
+==========
+
+Cycle 0 is the cycle in which the header sits in the top's input register.
+The table below gives the stage of every step.
+
+=====  ==================================================  ==========================================
+Cycle  Top                                                 Unit
+=====  ==================================================  ==========================================
+0      header register, select-word lookup, operand mux
+1      crossbar register drives ``xb_*``
+2                                                          input register, instruction word captured,
+                                                           index fold
+3      deferred-key lookup on every ``hz_index``,          folded-index register drives ``hz_index``
+       timestamp compares                                  and the bank read, per-slot index compare
+4      decision, table update                              bank read data, 8-to-1 bank mux
+5      ``dec_*`` on the pins, ``cm_*`` to the units        ALU stage 1 (add, compare, min/max,
+                                                           multiply partial products)
+6                                                          ALU stage 2 (scaled product, op select,
+                                                           condition, commit), write and result
+                                                           registers
+7      result register                                     bank write sampled at the edge ending the
+                                                           cycle, ``res_*`` on the unit's ports
+8      ``res_*`` on the pins
+=====  ==================================================  ==========================================
+
+Header to decision is 5 cycles, counted in edges from the one that samples
+the header to the one that launches the decision, against a limit of 6. The
+bank read is sampled at the edge that ends cycle 3 and the write at the edge
+that ends cycle 7, so read to write-back is 4 cycles against a limit of 6,
+and the hazard window W is 4. ``hz_match`` bit 3 covers the write that is
+sampled at the same edge as the incoming read. The write registers sit at
+the end of cycle 6 rather than feeding the macro from ALU stage 2, because
+the macro's input pins need registered timing and hold margin, and the
+window costs nothing in throughput.
+
+Each unit accepts one update every cycle, so the stage takes one header and
+eight updates a cycle. Long paths are fixed in the RTL by moving work
+between these stages, never by multicycle paths.
+
+4 Hazards, order and replay
+===========================
+
+A key is the pair (unit, folded index). The top decides each enabled unit of
+a packet on its own, from the unit's match vector filtered by the top's own
+decisions on the four packets ahead, and from the table's entries that hold
+the same key and are older. The rules and their outcomes are stated in
+*Labuan-SALU interface*, section 4. The protocol and the pipeline that reads
+and writes it were model-checked before the table and decision RTL was
+written, as described in *Protocol model check*.
+
+4.1 Stall reserve
+-----------------
+
+A decision in cycle T that leaves fewer than 10 of the 16 entries free
+raises ``dec_stall`` on the pins by cycle T + 2 at the latest. The match
+stage registers it at the end of that cycle and may still send new headers
+in the two cycles after, T + 3 and T + 4. New packets that can still reach
+a decision after the one in cycle T are therefore the four in cycles 0 to 3
+of the block and the five on the pins in cycles T to T + 4, nine in all,
+each allocating at most one entry. The threshold of 10 leaves at least 9
+free after the decision in cycle T, so an obedient match stage never fills
+the table. A threshold of 8, as first planned, leaves two packets without an
+entry.
+
+4.2 Table sizing
+----------------
+
+One entry holds one deferred packet (timestamp, tag, allocation rank, age,
+unit mask and a 10-bit index for each unit), so a flow that updates all
+eight units uses one entry a packet. Per-key entries were rejected, because
+such a flow fills 16 of them in two packets.
+
+5 Memories, BIST and ring
+=========================
+
+Each unit holds eight 1R1W banks of 128 words by 64 bits, the kit's
+``fakeregfile_128x64`` behind the wrapper ``salu_bank``. The kit ships no
+usable model of this macro, so the project's own model in
+``macros/fakeregfile_128x64.v`` is written from its Liberty and LEF. Its
+timing view is typical only, so every figure that rests on it is an
+estimate, and its cells are derated by 10%. Its power is taken as 1.2 mW
+with both ports active. The kit's Liberty carries placeholder clock-pin
+energies worth about 6.7 mW a macro at speed, so the flow reads a run-time
+copy with internal and leakage power set to zero, written by
+``macros/zero_power_lib.py``.
+
+Each unit has one March C- BIST controller over its eight banks, started
+from the ring while the unit is idle. The configuration ring carries 8 bits
+plus valid through the top's node and then through each unit in order. The
+ring's frames and registers are stated in *Labuan-SALU interface*,
+section 5.
+
+6 Test
+======
+
+Every flop in both levels is a scan flop except the reset synchronizers'.
+ASAP7's scan flop has no asynchronous reset, so all logic uses synchronous
+resets. Chains are built per clock domain, four in each unit (three on
+``core_clk`` and one on ``ring_clk``) and four in the top (three and one).
+No chain ends on a synchronizer's first stage. Clock gates are the kit's
+ICG behind ``salu_clock_gate``, with the test enable on ``scan_en``.
+
+7 Floorplan and power
+=====================
+
+The floorplan and the power grid, with the derivation of the outline, are
+given in *Labuan-SALU floorplan*. The main rules are these. The top is a
+rectangle whose west edge is 1.5 times its north edge. A spine of top logic
+runs along the west edge, and the eight units are stacked in one column east
+of it, unit 0 at the north, each with its ports on its west edge. Header,
+decision and result pins sit on the west edge in the committed pin order,
+and the ring, clock, reset and test pins on the south edge. Units route on
+M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+7.1 IR budget
+-------------
+
+The limit is 3% per rail at 1.25 times power-virus power. Static drop scales
+with current, so the limit at the power that sign-off computes is 3% / 1.25
+= 2.4%. Because the two levels' drops add, it is shared as 1.8% for the top
+(bumps to the unit's supply pins) and 0.6% for a unit (its pins to its
+cells). The project's own script reports both levels' figures times 1.25
+against 3%.
+
+8 Size
+======
+
+The planned sizes were 24,000 cells a unit and 17,000 in the top's own
+logic. A count of the unit's logic gives far fewer, and the first synthesis
+sets the figure. ``NUM_UNITS`` stays 8 whatever the count, since it is the
+largest accepted and nothing is added to reach a size. The measured counts
+are recorded in *Labuan-SALU runs*.

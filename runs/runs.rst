@@ -1,0 +1,87 @@
+.. ============================================================================
+.. runs.rst  --  table of implementation runs
+.. ============================================================================
+
+=================
+Labuan-SALU runs
+=================
+
+Every run that reached a stage is listed below with the commit it ran on.
+Timing is at SS with 5% OCV and 30 ps setup uncertainty, in ps, from the
+stage's own report unless a sign-off run is named. Hold before the clock
+tree is with ideal clocks and is repaired later. Overflow is the global
+router's, and DRC the detailed router's markers. Area is the placed
+cell and macro area (``report_design_area``), or the synthesized cell area
+where the stage is synthesis. A dash means the stage did
+not produce the figure. The records named in the last column describe the
+runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 4712b49
+     - salu_unit
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 783 cells
+     - *Trial synthesis and sizing*
+   * - place-1
+     - 4712b49
+     - salu_unit
+     - detailed placement
+     - +38.0
+     - 0
+     - -8.4
+     - --
+     - --
+     - 3,204
+     - 
+   * - synth-2
+     - d7aeb0a
+     - salu
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,080 cells
+     - *Trial synthesis and sizing*
+   * - place-2
+     - 98b4742
+     - salu
+     - detailed placement
+     - -2.83
+     - -2.83
+     - -4.50
+     - --
+     - --
+     - 53,657
+     - *Top placement*
+   * - place-3
+     - d7aeb0a
+     - salu
+     - detailed placement
+     - +5.68
+     - 0
+     - -3.72
+     - --
+     - --
+     - 53,644
+     - *Top placement*
