@@ -64,7 +64,8 @@
       "+test=core_reset +seed=5",
       "+test=ring_reset +seed=6",
       "+test=registers",
-      "+test=bist +seed=7"
+      "+test=bist +seed=7",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

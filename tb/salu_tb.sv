@@ -200,6 +200,17 @@ module salu_tb;
     log_t      dec_log [$];
     bit        log_on = 1'b0;
 
+    // unit 0 results and dec_stall per cycle, kept while log_on is set
+    typedef struct {
+        bit [15:0] tag;
+        bit        committed;
+        bit [9:0]  key;
+        bit [31:0] value;
+    } commit_t;
+
+    commit_t   res_log [$];
+    bit        stall_log [longint];
+
     // recirculation loop
     int        recirc_min = 20;
     int        recirc_max = 40;
@@ -291,6 +302,8 @@ module salu_tb;
         end
         if (c <= core_fall + 1)
             return;
+        if (log_on)
+            stall_log[c] = dec_stall === 1'b1;
 
         if (trace && dec_valid === 1'b1)
             $display("TRACE %0d decision tag %h recirc %b mask %b stall %b", c, dec_tag, dec_recirc, dec_unit_mask, dec_stall);
@@ -339,6 +352,8 @@ module salu_tb;
                 if (e.due != c)
                     fail($sformatf("result of tag %h in cycle %0d, expected %0d", e.o.tag, c, e.due));
                 check_result(e);
+                if (log_on)
+                    res_log.push_back('{res_tag, res_unit_valid[0], e.o.key[0], res_data[31:0]});
             end
         end else begin
             if (res_q.size() != 0 && res_q[0].due < c) begin
@@ -1563,6 +1578,532 @@ module salu_tb;
     endtask
 
     // ========================================================================
+    // Protocol cases of the model check
+    // ========================================================================
+
+    localparam int HELD = 1000000000;
+
+    string     case_name;
+    int        case_errors;
+    longint    case_base;
+
+    // sample edge of a header on the pins in case cycle p
+    function automatic longint edge_of(int p);
+        return case_base + p + 1;
+    endfunction
+
+    function automatic int now_pins();
+        return int'(cyc - case_base);
+    endfunction
+
+    task automatic wait_pins(int p);
+        while (cyc < case_base + p)
+            @(negedge core_clk);
+    endtask
+
+    // select 0 adds 1 to the low lane, select 1 clears the pair
+    function automatic header_t case_packet(bit [15:0] tag, bit [31:0] ts, bit [9:0] key, bit [1:0] select);
+        header_t h;
+        h     = make_header({246'd0, key}, ts, 8'h01, {14'd0, select});
+        h.tag = tag;
+        return h;
+    endfunction
+
+    task automatic send(bit [15:0] tag, bit [31:0] ts, bit [9:0] key, int p);
+        queue_packet(case_packet(tag, ts, key, 2'd0), edge_of(p), 1'b0);
+    endtask
+
+    // replays on the pins the given number of cycles after their dec_valid beat
+    function automatic void round_trip(int cycles);
+        recirc_min = cycles + 1;
+        recirc_max = cycles + 1;
+    endfunction
+
+    function automatic int find_recirc(bit [15:0] tag);
+        foreach (recirc_q[i])
+            if (recirc_q[i].h.tag == tag)
+                return i;
+        return -1;
+    endfunction
+
+    // a held replay goes on the pins in case cycle p, or as soon as it can
+    task automatic release_replay(bit [15:0] tag, int p);
+        int waited;
+        int i;
+        waited = 0;
+        while (find_recirc(tag) < 0 && waited < 200) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        i = find_recirc(tag);
+        if (i < 0)
+            fail($sformatf("%s: tag %0d not in recirculation", case_name, tag));
+        else
+            recirc_q[i].ready = (edge_of(p) > cyc + 2) ? edge_of(p) : cyc + 2;
+    endtask
+
+    function automatic int drop_replays();
+        int count;
+        count = recirc_q.size();
+        replays_lost += count;
+        recirc_q.delete();
+        return count;
+    endfunction
+
+    function automatic bit stall_at(longint c);
+        return stall_log.exists(c) ? stall_log[c] : 1'b0;
+    endfunction
+
+    function automatic longint sample_of(bit [15:0] tag, int nth);
+        int i;
+        i = find_log(tag, nth);
+        return (i < 0) ? -1 : dec_log[i].sample;
+    endfunction
+
+    // decisions of a tag on unit 0, D deferred and C committed
+    function automatic void expect_decisions(bit [15:0] tag, string pattern);
+        string seen;
+        seen = "";
+        foreach (dec_log[i])
+            if (dec_log[i].tag == tag)
+                seen = {seen, dec_log[i].mask[0] ? "D" : "C"};
+        if (seen != pattern)
+            fail($sformatf("%s: tag %0d decisions %s, expected %s", case_name, tag, seen, pattern));
+    endfunction
+
+    // commits on a key in res_* order, as tag:value
+    function automatic void expect_commits(bit [9:0] key, string expected);
+        string seen;
+        seen = "";
+        foreach (res_log[i])
+            if (res_log[i].committed && res_log[i].key == key)
+                seen = {seen, (seen == "") ? "" : " ", $sformatf("%0d:%0d", res_log[i].tag, res_log[i].value)};
+        if (seen != expected)
+            fail($sformatf("%s: key %h commits %s, expected %s", case_name, key, seen, expected));
+    endfunction
+
+    task automatic expect_reg(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
+        read_reg(0, address);
+        if (ring_status != 2'b01 || (ring_value & mask) != value)
+            fail($sformatf("%s: %s reads %0d (status %b), expected %0d", case_name, what, ring_value & mask,
+                           ring_status, value));
+    endtask
+
+    // new headers decided after the given sample, and the highest sample
+    function automatic int new_after(longint sample, output longint last);
+        int count;
+        count = 0;
+        last  = sample;
+        foreach (dec_log[i])
+            if (!dec_log[i].replay && dec_log[i].sample > sample) begin
+                count++;
+                if (dec_log[i].sample > last)
+                    last = dec_log[i].sample;
+            end
+        return count;
+    endfunction
+
+    // the stand-in match stage itself: no new header on the pins in a cycle
+    // t when dec_stall was high in every cycle from t - 3 to t
+    function automatic void check_obedience();
+        longint t;
+        foreach (dec_log[i])
+            if (!dec_log[i].replay) begin
+                t = dec_log[i].sample - 1;
+                if (stall_at(t - 3) && stall_at(t - 2) && stall_at(t - 1) && stall_at(t))
+                    fail($sformatf("%s: new tag %0d on the pins in cycle %0d, dec_stall high since %0d", case_name,
+                                   dec_log[i].tag, t - case_base, t - 3 - case_base));
+            end
+    endfunction
+
+    // empty table, pairs of the keys cleared, counters cleared, logs empty
+    task automatic case_start(string name, bit [14:0] max_age, bit [9:0] key, bit two_keys = 1'b0);
+        case_name   = name;
+        case_errors = errors;
+        write_reg(0, 8'h02, {17'd0, max_age});
+        queue_packet(case_packet(16'h0F00, 32'd0, key, 2'd1), cyc + 4, 1'b0);
+        if (two_keys)
+            queue_packet(case_packet(16'h0F01, 32'd0, key + 10'd1, 2'd1), cyc + 5, 1'b0);
+        drain();
+        dec_log.delete();
+        res_log.delete();
+        stall_log.delete();
+        replay_release.delete();
+        round_trip(20);
+        case_base = cyc + 6;
+    endtask
+
+    task automatic case_end();
+        int dropped;
+        int waited;
+        recirc_min = HELD;
+        recirc_max = HELD;
+        waited = 0;
+        while ((hdr_q.size() != 0 || res_q.size() != 0 || new_q.size() != 0) && waited < 400) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        dropped = drop_replays();
+        drain();
+
+        // A failing case can leave entries that the model no longer holds,
+        // so the block's own free count decides whether to wait for age-out.
+        read_reg(0, 8'h01);
+        if (ring_value[4:0] != 5'd16 || model.used_entries() != 0)
+            core_cycles(int'(model.max_age) + 24);
+        check_obedience();
+        expect_reg(8'h01, 32'h1F, 32'd16, "STATUS free entries at the end");
+        write_reg(0, 8'h03, 32'd0);
+        write_reg(0, 8'h04, 32'd0);
+        if (dropped != 0)
+            $display("%s: %0d replays dropped at the end", case_name, dropped);
+        $display("CASE %s %s", case_name, errors == case_errors ? "PASS" : "FAIL");
+    endtask
+
+    // older replay one header behind the younger one, for 8 laps
+    task automatic case_replay_behind_younger();
+        case_start("protocol_replay_behind_younger", 15'd1000, 10'h10);
+        replay_release[3] = edge_of(10);
+        replay_release[2] = edge_of(11);
+        round_trip(14);
+        send(1, 100, 10'h10, 0);
+        send(2, 100, 10'h10, 1);
+        send(3, 100, 10'h10, 2);
+        wait_pins(10 + 8 * 20);
+        expect_decisions(1, "C");
+        expect_decisions(2, "DC");
+        expect_decisions(3, "DDC");
+        expect_commits(10'h10, "1:1 2:2 3:3");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+        expect_reg(8'h04, 32'hFFFF, 32'd0, "AGE_ERRORS");
+        case_end();
+    endtask
+
+    // a new packet with the timestamp of a deferred packet owns no entry
+    task automatic case_equal_stamp_new();
+        case_start("protocol_equal_stamp_new", 15'd1000, 10'h10);
+        round_trip(1);
+        send(1, 500, 10'h10, 0);
+        send(2, 500, 10'h10, 1);
+        send(3, 500, 10'h10, 2);
+        send(4, 501, 10'h10, 3);
+        wait_pins(60);
+        expect_decisions(1, "C");
+        expect_decisions(2, "DC");
+        expect_decisions(3, "DDC");
+        expect_decisions(4, "DDDC");
+        expect_commits(10'h10, "1:1 2:2 3:3 4:4");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+        case_end();
+    endtask
+
+    // 9 new headers decided after the one that leaves 9 free
+    task automatic case_stall_margin();
+        longint decision;
+        longint last;
+        longint stall_first;
+        longint stall_gone;
+        int     count;
+        int     p;
+        case_start("protocol_stall_margin", 15'd1000, 10'h10);
+        recirc_min = HELD;
+        recirc_max = HELD;
+
+        // six entries on keys 0x20 to 0x25, the committers clear their pairs
+        for (int k = 0; k < 6; k++) begin
+            queue_packet(case_packet(16'h20 + k, 32'd10, 10'h20 + k, 2'd1), edge_of(2 * k), 1'b0);
+            send(16'h30 + k, 32'd10, 10'h20 + k, 2 * k + 1);
+        end
+        for (int t = 1; t <= 12; t++)
+            send(t, 100, 10'h10, 19 + t);
+        wait_pins(42);
+
+        // decision D of tag 2 and the stall it raises
+        decision = sample_of(2, 0) + 5;
+        if (decision < 5) begin
+            fail($sformatf("%s: tag 2 not decided", case_name));
+        end else begin
+            for (longint c = case_base + 18; c <= decision; c++)
+                if (stall_at(c))
+                    fail($sformatf("%s: dec_stall high in cycle %0d with 10 entries free", case_name, c - case_base));
+            if (!stall_at(decision + 1))
+                fail($sformatf("%s: dec_stall low in cycle %0d, one cycle after the dec_valid beat of D",
+                               case_name, decision + 1 - case_base));
+            stall_first = decision + 1;
+            while (stall_first < decision + 3 && !stall_at(stall_first))
+                stall_first++;
+            count = new_after(decision - 5, last);
+            if (count != 9 || last != decision - 5 + 9)
+                fail($sformatf("%s: %0d new headers decided after D, the last sampled %0d after it, expected 9 and 9",
+                               case_name, count, last - decision + 5));
+            $display("stall margin: D on dec_* in cycle %0d, dec_stall high from %0d, %0d new headers after D",
+                     decision - case_base, stall_first - case_base, count);
+        end
+        for (int t = 3; t <= 11; t++)
+            expect_decisions(t, "D");
+        if (find_log(12, 0) >= 0)
+            fail($sformatf("%s: tag 12 sent before the replays were released", case_name));
+        expect_reg(8'h01, 32'h1F, 32'd0, "STATUS free entries");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+
+        // fillers first, then the key in tag order, five headers apart
+        p = now_pins() + 4;
+        for (int k = 0; k < 6; k++)
+            release_replay(16'h30 + k, p + k);
+        for (int t = 2; t <= 11; t++)
+            release_replay(t, p + 10 + 5 * (t - 2));
+        release_replay(12, p + 10 + 5 * 10);
+        wait_pins(p + 10 + 5 * 10 + 30);
+
+        // tag 12 waits for dec_stall to be seen low
+        stall_gone = stall_first;
+        while (stall_gone < cyc && stall_at(stall_gone))
+            stall_gone++;
+        if (sample_of(12, 0) >= 0 && sample_of(12, 0) - 1 < stall_gone)
+            fail($sformatf("%s: tag 12 on the pins in cycle %0d, dec_stall first low in %0d", case_name,
+                           sample_of(12, 0) - 1 - case_base, stall_gone - case_base));
+        expect_decisions(1, "C");
+        expect_decisions(2, "DC");
+        for (int t = 3; t <= 12; t++)
+            expect_decisions(t, "DC");
+        for (int k = 0; k < 6; k++)
+            expect_decisions(16'h30 + k, "DC");
+        expect_commits(10'h10, "1:1 2:2 3:3 4:4 5:5 6:6 7:7 8:8 9:9 10:10 11:11 12:12");
+        case_end();
+    endtask
+
+    // replays pass a new header stopped by dec_stall
+    task automatic case_replay_bypass();
+        longint stopped;
+        int     passed;
+        case_start("protocol_replay_bypass", 15'd64, 10'h10, 1'b1);
+        for (int t = 1; t <= 8; t++)
+            send(t, 100, 10'h10, t - 1);
+        send(9, 200, 10'h11, 17);
+        wait_pins(240);
+        for (int c = 14; c <= 17; c++)
+            if (!stall_at(case_base + c))
+                fail($sformatf("%s: dec_stall low in cycle %0d, tag 9 not stopped", case_name, c));
+        stopped = sample_of(9, 0);
+        passed  = 0;
+        foreach (dec_log[i])
+            if (dec_log[i].replay && dec_log[i].sample > edge_of(17) && dec_log[i].sample < stopped)
+                passed++;
+        if (stopped < 0 || passed == 0)
+            fail($sformatf("%s: no replay passed the stopped tag 9", case_name));
+        $display("replay bypass: tag 9 held from cycle 17 to %0d, %0d replays passed it", stopped - 1 - case_base, passed);
+        expect_decisions(1, "C");
+        for (int t = 2; t <= 8; t++) begin
+            string pattern;
+            pattern = "C";
+            for (int k = 1; k < t; k++)
+                pattern = {"D", pattern};
+            expect_decisions(t, pattern);
+        end
+        expect_decisions(9, "C");
+        expect_commits(10'h10, "1:1 2:2 3:3 4:4 5:5 6:6 7:7 8:8");
+        expect_commits(10'h11, "9:1");
+        expect_reg(8'h04, 32'hFFFF, 32'd0, "AGE_ERRORS");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+        case_end();
+    endtask
+
+    // two timely laps outlast MAX_AGE from the allocation
+    task automatic case_age_restart();
+        case_start("protocol_age_restart", 15'd64, 10'h10);
+        replay_release[3] = edge_of(48);
+        replay_release[2] = edge_of(49);
+        round_trip(40);
+        send(1, 100, 10'h10, 0);
+        send(2, 100, 10'h10, 1);
+        send(3, 99, 10'h10, 2);
+        wait_pins(110);
+        if (sample_of(2, 2) >= 0)
+            $display("age restart: tag 2 allocated at sample %0d, returned at %0d and %0d", sample_of(2, 0) - case_base,
+                     sample_of(2, 1) - case_base, sample_of(2, 2) - case_base);
+        expect_decisions(1, "C");
+        expect_decisions(3, "DC");
+        expect_decisions(2, "DDC");
+        expect_commits(10'h10, "1:1 3:2 2:3");
+        expect_reg(8'h04, 32'hFFFF, 32'd0, "AGE_ERRORS");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+        case_end();
+    endtask
+
+    // a replay back after its entry aged out is decided as new
+    task automatic case_entryless_replay();
+        case_start("protocol_entryless_replay", 15'd64, 10'h10);
+        replay_release[2] = edge_of(140);
+        replay_release[3] = edge_of(45);
+        send(1, 100, 10'h10, 0);
+        send(2, 100, 10'h10, 1);
+        send(3, 100, 10'h10, 2);
+        wait_pins(47);
+        replay_release[3] = edge_of(90);
+        wait_pins(160);
+        expect_decisions(1, "C");
+        expect_decisions(3, "DDC");
+        expect_decisions(2, "DC");
+        expect_commits(10'h10, "1:1 3:2 2:3");
+        expect_reg(8'h04, 32'hFFFF, 32'd1, "AGE_ERRORS");
+        expect_reg(8'h03, 32'hFFFF, 32'd0, "ORDER_ERRORS");
+        case_end();
+    endtask
+
+    // read sampled at the edge of an older write-back
+    task automatic case_same_edge_writeback();
+        case_start("protocol_same_edge_writeback", 15'd1000, 10'h10);
+        send(1, 100, 10'h10, 0);
+        send(2, 100, 10'h10, 1);
+        send(3, 99, 10'h10, 4);
+        wait_pins(80);
+        expect_decisions(1, "C");
+        expect_decisions(3, "DC");
+        expect_decisions(2, "DDC");
+        expect_commits(10'h10, "1:1 3:2 2:3");
+        case_end();
+    endtask
+
+    // two allocations at consecutive decisions take two entries
+    task automatic case_stale_lookup();
+        int p;
+        case_start("protocol_stale_lookup", 15'd1000, 10'h10);
+        recirc_min = HELD;
+        recirc_max = HELD;
+        send(1, 100, 10'h10, 0);
+        send(2, 100, 10'h10, 4);
+        send(3, 100, 10'h10, 5);
+        wait_pins(14);
+        expect_decisions(2, "D");
+        expect_decisions(3, "D");
+        expect_reg(8'h01, 32'h1F, 32'd14, "STATUS free entries");
+        p = now_pins() + 3;
+        release_replay(2, p);
+        release_replay(3, p + 5);
+        wait_pins(p + 20);
+        expect_decisions(1, "C");
+        expect_decisions(2, "DC");
+        expect_decisions(3, "DC");
+        expect_commits(10'h10, "1:1 2:2 3:3");
+        case_end();
+    endtask
+
+    // timestamps over half the range apart wait for each other
+    task automatic case_stamp_span();
+        int waited;
+        int laps;
+        case_start("protocol_stamp_span", 15'd64, 10'h10);
+        send(1, 32'h0000_0000, 10'h10, 0);
+        send(2, 32'h0000_0000, 10'h10, 1);
+        send(3, 32'hA000_0000, 10'h10, 2);
+        send(4, 32'h4000_0000, 10'h10, 3);
+        wait_pins(100);
+        expect_reg(8'h04, 32'hFFFF, 32'd0, "AGE_ERRORS while the replays run");
+        wait_pins(180);
+        recirc_min = HELD;
+        recirc_max = HELD;
+        waited = 0;
+        while (recirc_q.size() < 3 && waited < 40) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        laps = 0;
+        foreach (dec_log[i])
+            laps += dec_log[i].replay;
+        if (drop_replays() != 3 || laps < 15)
+            fail($sformatf("%s: %0d replays decided, not all three left in recirculation", case_name, laps));
+        $display("stamp span: %0d replays deferred before the replays stopped", laps);
+        expect_decisions(1, "C");
+        for (int t = 2; t <= 4; t++) begin
+            string pattern;
+            int    count;
+            count = 0;
+            while (find_log(t, count) >= 0)
+                count++;
+            pattern = "";
+            for (int k = 0; k < count; k++)
+                pattern = {pattern, "D"};
+            if (count < 6)
+                fail($sformatf("%s: tag %0d decided %0d times, expected 6 or more", case_name, t, count));
+            expect_decisions(t, pattern);
+        end
+        core_cycles(64 + 24);
+        expect_reg(8'h04, 32'hFFFF, 32'd3, "AGE_ERRORS after the replays stopped");
+        expect_commits(10'h10, "1:1");
+        case_end();
+    endtask
+
+    // an obedient sender meets a full table after an age-out
+    task automatic case_late_replay_overflow();
+        longint decision;
+        longint last;
+        int     count;
+        int     p;
+        int     r;
+        case_start("protocol_late_replay_overflow", 15'd64, 10'h10);
+        recirc_min = HELD;
+        recirc_max = HELD;
+        send(1, 100, 10'h10, 0);
+        send(2, 101, 10'h10, 1);
+        wait_pins(100);
+        expect_reg(8'h04, 32'hFFFF, 32'd1, "AGE_ERRORS after tag 2's entry aged out");
+
+        // the 16 entries stay for the register reads below
+        write_reg(0, 8'h02, 32'd1000);
+        p = now_pins() + 5;
+        for (int t = 3; t <= 19; t++)
+            send(t, 100, 10'h10, p + t - 3);
+        release_replay(2, p + 20);
+        wait_pins(p + 30);
+        decision = sample_of(10, 0) + 5;
+        count    = new_after(decision - 5, last);
+        if (count != 9 || last != decision - 5 + 9)
+            fail($sformatf("%s: %0d new headers decided after the one leaving 9 free, expected 9", case_name, count));
+        expect_decisions(3, "C");
+        for (int t = 4; t <= 19; t++)
+            expect_decisions(t, "D");
+        expect_decisions(2, "DD");
+        expect_reg(8'h03, 32'hFFFF, 32'd1, "ORDER_ERRORS");
+        expect_reg(8'h01, 32'h1F, 32'd0, "STATUS free entries");
+
+        // drain in tag order, tag 2 last as a new packet
+        r = now_pins() + 3;
+        for (int t = 4; t <= 19; t++)
+            release_replay(t, r + 5 * (t - 4));
+        release_replay(2, r + 5 * 16 + 5);
+        wait_pins(r + 5 * 16 + 30);
+        expect_decisions(2, "DDC");
+        for (int t = 4; t <= 19; t++)
+            expect_decisions(t, "DC");
+        expect_commits(10'h10, "1:1 3:2 4:3 5:4 6:5 7:6 8:7 9:8 10:9 11:10 12:11 13:12 14:13 15:14 16:15 17:16 18:17 19:18 2:19");
+        case_end();
+    endtask
+
+    task automatic test_protocol();
+        bring_up();
+        core_cycles(20);
+        write_reg(0, 8'h20, {21'd0, 4'd10, 4'd9, 3'd0});
+        write_reg(0, 8'h21, {21'd0, 4'd10, 4'd9, 3'd0});
+        write_reg(1, 8'h08, 32'h0_0001);
+        write_reg(1, 8'h09, 32'h0_003F);
+        hold(1'b0);
+        order_check = 1'b0;
+        log_on      = 1'b1;
+        core_cycles(10);
+        case_replay_behind_younger();
+        case_equal_stamp_new();
+        case_stall_margin();
+        case_replay_bypass();
+        case_age_restart();
+        case_entryless_replay();
+        case_same_edge_writeback();
+        case_stale_lookup();
+        case_stamp_span();
+        case_late_replay_overflow();
+        log_on = 1'b0;
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -1592,6 +2133,7 @@ module salu_tb;
             "ring_reset": begin max_cycles = 30000;  test_ring_reset();     end
             "registers":  begin max_cycles = 40000;  test_registers();      end
             "bist":       begin max_cycles = 40000;  test_bist();           end
+            "protocol":   begin max_cycles = 40000;  test_protocol();       end
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
