@@ -5,6 +5,7 @@
 THREADS := 4
 BUILD   := build
 PYTHON  ?= python3
+KLAYOUT ?= klayout
 
 include tools/tools.mk
 include model/model.mk
@@ -13,7 +14,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROOT    := $(CURDIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all unit unit-clock top unit-early top-early ci-flow check-floorplan unit-counts top-counts \
+.PHONY: all unit unit-clock unit-route top unit-early top-early ci-flow check-floorplan unit-counts top-counts \
         pictures clean-unit clean-top FORCE
 
 all: unit top
@@ -104,6 +105,8 @@ unit: $(U)/4_place.def unit-counts
 
 unit-clock: $(U)/5_clock.def
 
+unit-route: $(U)/final/salu_unit.def $(U)/final/salu_unit.gds $(U)/views/salu_unit.lef $(U)/final/salu_unit.png
+
 $(U)/stamp/synth: $(MACRO_LIB) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
 
@@ -142,14 +145,51 @@ $(U)/stamp/clock: $(U)/4_place.odb FORCE
 $(U)/5_clock.odb: $(U)/stamp/clock
 	$(call pnr_stage,salu_unit,clock,$(U)/4_place.odb,FLOW_FAST_LIBS="$(FAST_LIBS)")
 
-$(U)/stamp/views: $(U)/4_place.odb FORCE
+$(U)/stamp/route: $(U)/5_clock.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/route.tcl,$(PNR_VALUES) $(FAST_LIBS))
+
+# Global and detailed route and fill, with a database after each step. The
+# final layout is copied to final/, which sign-off and the top read.
+$(U)/6_route.odb: $(U)/stamp/route
+	$(call pnr_stage,salu_unit,route,$(U)/5_clock.odb,FLOW_FAST_LIBS="$(FAST_LIBS)")
+
+$(U)/final/salu_unit.odb: $(U)/6_route.odb
+	@mkdir -p $(@D)
+	cp $(U)/6_route.odb $@
+	cp $(U)/6_route.def $(@D)/salu_unit.def
+	cp $(U)/6_route.v $(@D)/salu_unit.v
+
+$(U)/final/salu_unit.def: $(U)/final/salu_unit.odb ;
+
+# GDS: the platform's layer map and cell layouts, merged by KLayout. The
+# register-file macro has no layout, so it stays an empty cell (black box).
+UNIT_GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef                  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+UNIT_GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(U)/final/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(UNIT_GDS_LEFS) --reference-dir $(@D)
+
+$(U)/final/salu_unit.gds: $(U)/final/salu_unit.def $(U)/final/klayout.lyt
+	@echo "== salu_unit gds"
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=salu_unit -rd in_def=$< \
+	    -rd in_files="$(UNIT_GDS_CELLS)" -rd seal_file= -rd out_file=$(@D)/partial.gds \
+	    -rd tech_file=$(U)/final/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(U)/logs/gds.log 2>&1 || { tail -30 $(U)/logs/gds.log; exit 1; }; \
+	mv $(@D)/partial.gds $@; echo "gds $$(( $$(date +%s) - start )) s" >> $(U)/logs/times.txt
+
+$(U)/final/salu_unit.png: $(U)/final/salu_unit.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.1 $(VIEWER) scripts/layout_image.tcl
+
+$(U)/stamp/views: $(U)/final/salu_unit.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
 
 # One session a corner, so that each view holds its own corner's delays.
 $(U)/views/salu_unit.lef: $(U)/stamp/views
-	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=slow,abstract_slow)
-	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=typical FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
-	$(call pnr_stage,salu_unit,abstract,$(U)/4_place.odb,FLOW_VIEW_CORNER=fast FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow,abstract_slow)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
 
 # Every stage writes its DEF beside its database.
 $(U)/%.def: $(U)/%.odb ;
@@ -242,6 +282,12 @@ pictures: $(U)/4_place.def $(T)/4_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(T)/4_place.def LAYOUT_PNG=$(T)/4_place.png \
 	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.25 $(VIEWER) scripts/layout_image.tcl
 
+# The README's picture, committed with this target as its generator.
+readme-picture: $(T)/4_place.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(T)/4_place.def LAYOUT_PNG=doc/images/salu_layout.png \
+	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.7 $(VIEWER) scripts/layout_image.tcl
+
 clean-unit:
 	rm -rf $(U)
 
@@ -257,3 +303,63 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: scan-sim reset-sim bist-sim
+
+# no byte-code cache beside scripts/simulation.py
+export PYTHONDONTWRITEBYTECODE := 1
+
+SIM_DIR     := $(BUILD)/sim
+CELL_MODELS := $(SIM_DIR)/cells/files.f
+MACRO_MODEL := macros/fakeregfile_128x64.v
+TOP_RTL     := $(filter-out rtl/salu_unit%.v rtl/salu_bank.v,$(RTL_FILES))
+UNIT_FINAL  := $(U)/final/salu_unit.v
+
+$(U)/4_place.v: $(U)/4_place.odb ;
+$(UNIT_FINAL): $(U)/final/salu_unit.odb ;
+$(T)/4_place.v: $(T)/4_place.odb ;
+
+# $(call cell_models,netlists): aliases of the L and SL cells, checked against the netlists
+cell_models = $(PYTHON) scripts/cell_models.py --platform-models $(PLATFORM)/verilog/stdcell \
+	$(foreach netlist,$(1),--netlist $(netlist)) --out $(SIM_DIR)/cells/aliases.v --list $(CELL_MODELS)
+
+sim_sources = $(foreach file,$(1),--source $(file))
+
+# Both levels' chains flushed, the unit's placed and final netlists and the
+# placed top with the final unit inside.
+scan-sim: $(U)/4_place.v $(UNIT_FINAL) $(T)/4_place.v
+	$(call cell_models,$^)
+	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(U)/4_place.v --unit-chains $(U)/scan/chains.json \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_place
+	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(UNIT_FINAL) --unit-chains $(U)/scan/chains.json \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_final
+	$(PYTHON) scripts/scan_sim.py --level top --netlist $(UNIT_FINAL) --netlist $(T)/4_place.v \
+	    --unit-chains $(U)/scan/chains.json --top-chains $(T)/scan/chains.json \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_top_place
+
+# Four states from X: RTL and placed netlist of the unit, then of the top.
+reset-sim: $(U)/4_place.v $(T)/4_place.v
+	$(call cell_models,$^)
+	$(PYTHON) scripts/reset_sim.py --level unit $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
+	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_rtl
+	$(PYTHON) scripts/reset_sim.py --level unit --netlist --source $(U)/4_place.v --cells $(CELL_MODELS) \
+	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_place
+	$(PYTHON) scripts/reset_sim.py --level top $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
+	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_rtl
+	$(PYTHON) scripts/reset_sim.py --level top --netlist --source $(U)/4_place.v --source $(T)/4_place.v \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_place
+
+# BIST of every unit over the ring, with the final unit netlist in the top's
+# RTL and then in the placed top.
+bist-sim: $(UNIT_FINAL) $(T)/4_place.v
+	$(call cell_models,$^)
+	$(PYTHON) scripts/bist_sim.py $(call sim_sources,$(TOP_RTL) $(UNIT_FINAL)) --cells $(CELL_MODELS) \
+	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_final
+	$(PYTHON) scripts/bist_sim.py --top-netlist $(call sim_sources,$(UNIT_FINAL) $(T)/4_place.v) \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_top_place

@@ -130,51 +130,86 @@ Group, north to south                       Logic beside it
 ---------------
 
 The unit may drop 0.6% of the supply on each net between its M6 supply pins
-and its cells. Of this, half is given to the M1 and M2 rails between M5
-straps, 30% to the M5 straps between M6 straps, and the rest to the vias.
-The current density j of the logic comes from the netlist's power with
-every input toggling each cycle, at the typical supply.
+and its cells, 4.2 mV at 0.70 V. The grid is listed below, from the cells
+up.
 
-A rail pair of resistance r per um, fed from both ends by straps of its net
-a pitch p apart and loaded by a row of height 0.27 um, drops
-j x 0.27 x r x p^2 / 8. The same form gives the M6 pitch from the M5 strap's
-resistance and the current of the M5 pitch that it carries.
+======  ================================  ==========================================
+Layer   Straps                            Connects
+======  ================================  ==========================================
+M1, M2  18 nm rails on every row edge     the cells, M1 to M2 by V1 along the rail
+M5      0.12 um, 2.592 um a net over the  every rail of its net, by a V2, V3 and V4
+        logic, and extra ones at row      stack
+        ends
+M5      0.12 um, two a net over each      the macro's M4 stripes, by V4
+        macro
+M6      0.288 um, 4.86 um a net           M5, by two V5 cuts at each crossing; the
+                                          unit's supply pins
+======  ================================  ==========================================
 
-====================================  ============================
-Quantity                              Value
-====================================  ============================
-logic power estimate                  13.8 mW
-j                                     5.05 uA/um2
-drop budget a net                     4.2 mV
-rails, M1 and M2 in parallel          27.9 ohm/um
-M5 straps, 0.12 um wide               3.86 ohm/um
-M5 pitch a net                        20.736 um
-M6 pitch a net, 0.288 um wide         4.86 um
-M5 pitch a net over the macros        4.176 um
-====================================  ============================
+The grid is sized where the logic is densest, not at its mean density. The
+top rows of the datapath, right under the macro row, hold the banks' read
+and write registers and the drivers of the bank pins. At placement one rail
+there carries 16 times the mean current of a rail, and a window of one M5 by
+one M6 pitch draws 4.5 times the mean density. With the rail current i per
+um, the window's density j, an M5 pitch p and an M6 pitch q, the drop at such
+a place is the sum of four terms: the rails between straps, the M2 to M5
+stack under each strap, the M5 strap between M6 straps and the M5 to M6 via.
 
-Over each macro every net gets two M5 straps, which cross the macro's M4
-supply stripes and join them by vias, so each stripe is fed from both
-halves. The M6 straps are the unit's supply pins.
+    drop = i r p^2 / 8 + i p Rs + j p r5 q^2 / 8 + j p q Rv
 
-The layout tool's static analysis of the unit after its clock trees, fed at
-the M6 pins at the typical corner with every input toggling, does not
-confirm this grid. The table below gives its worst drop, without the
-macros' power, for the derived grid and for denser M5 straps.
+The table below gives the values, with the resistances that sign-off uses.
 
-=====================================  ============  ============
-M5 pitch a net, M6 pitch a net         VDD           VSS
-=====================================  ============  ============
-20.736 um, 4.86 um (derived)           5.1%          7.1%
-5.184 um, 4.86 um                      1.5%          3.3%
-2.592 um, 4.86 um                      1.1%          2.4%
-=====================================  ============  ============
+=====================================  ============================
+Quantity                               Value
+=====================================  ============================
+logic power, every input toggling      13.8 mW
+mean density                           5.05 uA/um2
+i, 16 times the mean rail current      21.8 uA/um
+j, 4.5 times the mean density          22.7 uA/um2
+r, rails M1 and M2 in parallel         27.9 ohm/um
+Rs, stack of 3, 2 and 2 cuts           20.2 ohm
+r5, M5 strap 0.12 um wide              3.86 ohm/um
+Rv, two V5 cuts                        5.9 ohm
+q                                      4.86 um (18 rows)
+p, largest step of 0.432 um in budget  2.592 um
+drop at p (rails, stacks, M5, vias)    4.02 mV (0.51, 1.14, 0.67, 1.69)
+=====================================  ============================
 
-With the rails' resistance set to nearly zero the derived grid drops 0.7%
-on VDD, so the rails carry most of the drop. The model above underrates it,
-in part because the cells under the macros and at the west end draw several
-times the average current density. The grid is therefore not settled, and
-the sign-off drop check decides it.
+The M6 pitch stays at 18 rows. The strap and via terms grow with the product
+of both pitches, but only a finer M5 pitch also shortens the rails and
+unloads the stacks.
+
+A rail end is fed from one side only, and the row ends beside the macros
+hold their pin drivers. Where the nearest strap of a net lies more than a
+quarter pitch inside a row end, an extra strap of that net is placed 0.4 um
+inside it, at least 0.35 um from any strap of the other net, since the grid
+generator drops a strap that comes closer. The current layout has 14 of
+them.
+
+The first grid was derived from the mean density with the rails alone, at an
+M5 pitch of 20.736 um. The layout tool's own analysis read 5.1% on VDD and
+7.1% on VSS for it. A static analysis with sign-off's resistances, the cells
+at the typical corner with every input toggling and each macro at 1.2 mW,
+read 4.4% on each net, and its voltage map showed three causes. The drop
+rose and fell along every row with the M5 pitch, by up to 18 mV on the top
+datapath rows. At the straps themselves it still reached 13 mV, because one
+M2 to M5 stack carried up to 0.42 mA and one M5 to M6 via up to 1.7 mA. Rail
+ends beside the macros and at the west edge lay up to 15 um from a strap of
+their net. The table below gives the worst drop of that analysis on the
+same netlist.
+
+======================================  ============  ============
+Grid                                    VDD           VSS
+======================================  ============  ============
+20.736 um (first grid), placed unit     4.36%         4.35%
+2.592 um, no straps at row ends         0.49%         0.85%
+2.592 um with row-end straps, routed    0.41%         0.35%
+======================================  ============  ============
+
+The finer M5 pitch takes about 15% of the M5 tracks over the logic and
+interrupts M3 and M4 at each stack. The unit still routes without overflow
+and without violations. The sign-off drop check, at the workload's power,
+decides the grid, and its figures are recorded in *Labuan-SALU runs*.
 
 2.5 Scan chains
 ---------------

@@ -14,7 +14,8 @@ router's, and DRC the detailed router's markers. Area is the placed
 cell and macro area (``report_design_area``), or the synthesized cell area
 where the stage is synthesis. A dash means the stage did
 not produce the figure. The records named in the last column describe the
-runs that decided something.
+runs that decided something. A commit marked + is the working tree on that
+commit with the changes that its record describes.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +86,80 @@ runs that decided something.
      - --
      - 53,644
      - *Top placement*
+   * - place-4
+     - baa945f+
+     - salu_unit
+     - detailed placement
+     - -4.0
+     - -4.0
+     - -10.4
+     - --
+     - --
+     - 3,204
+     - *Unit back end*
+   * - clock-1
+     - baa945f+
+     - salu_unit
+     - clock trees, repair
+     - +35.5
+     - 0
+     - +10.0
+     - --
+     - --
+     - 3,284
+     - *Unit back end*
+   * - route-1
+     - baa945f+
+     - salu_unit
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 1,071
+     - 3,315
+     - *Unit back end*
+   * - route-2
+     - baa945f+
+     - salu_unit
+     - fill, GDS
+     - +27.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,315
+     - *Unit back end*
+   * - signoff-1
+     - baa945f+
+     - salu_unit
+     - sign-off of route-2
+     - +52.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,315
+     - *Unit back end*
+   * - route-3
+     - baa945f+
+     - salu_unit
+     - fill, GDS, views
+     - +32.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,308
+     - *Unit back end*
+   * - signoff-2
+     - baa945f+
+     - salu_unit
+     - sign-off of route-3
+     - +52.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,308
+     - *Unit back end*

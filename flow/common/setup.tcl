@@ -15,11 +15,24 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# the run's corner, LVT first, the macro's zero-power copy last
-foreach lib $::env(FLOW_CELL_LIBS) {
-    read_liberty $lib
+# the run's corner, LVT first, the macro's zero-power copy last. Stages that
+# repair hold get the fast corner beside the slow one.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_CELL_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner slow $::env(FLOW_MACRO_LIB)
+    foreach lib $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    read_liberty -corner fast $::env(FLOW_MACRO_LIB)
+} else {
+    foreach lib $::env(FLOW_CELL_LIBS) {
+        read_liberty $lib
+    }
+    read_liberty $::env(FLOW_MACRO_LIB)
 }
-read_liberty $::env(FLOW_MACRO_LIB)
 
 # ----------------------------------------------------------------------------
 # Shared procedures
@@ -71,13 +84,16 @@ proc read_constraints {sdc} {
 # The functional constraints hold the test controls at 0. Layout frees them,
 # so that the scan shift paths are timed and get their hold repair too. The
 # controls change only between shift and capture, under the 10 ns shift
-# clock, so their paths get ten core cycles.
+# clock, so their paths get ten core cycles. Like every port, they count
+# from the registers' mean clock arrival once the tree stands, or hold
+# repair would pad the whole enable tree by the clock's latency.
 proc free_test_controls {} {
     set controls [get_ports {scan_en test_mode}]
     unset_case_analysis $controls
     set budget [expr {0.4 * [get_property [get_clocks core_clk] period]}]
-    set_input_delay -clock core_clk -max $budget $controls
-    set_input_delay -clock core_clk -min 0 $controls
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max $budget $controls
+    set_input_delay {*}$outside -min 0 $controls
     set_multicycle_path -setup 10 -from $controls
     set_multicycle_path -hold 9 -from $controls
 }

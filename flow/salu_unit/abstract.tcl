@@ -3,20 +3,27 @@
 # ============================================================================
 
 # One corner a session: FLOW_VIEW_CORNER names it, and FLOW_CELL_LIBS holds
-# that corner's libraries.
-source $::env(FLOW_ROOT)/flow/salu_unit/setup.tcl
-
+# that corner's libraries. With several corners loaded, every view would get
+# the slow corner's clock-to-output.
 set corner $::env(FLOW_VIEW_CORNER)
-set views  [file dirname $::env(FLOW_OUTPUT)]
 
-# The timing view leaves out the ports' driving cells, which would count
-# into every arc. The top's own drivers stand for them there.
-set_input_transition 0 [all_inputs]
+# The views are of the routed unit, so the port budgets count from the
+# registers' mean clock arrival. The constraints are read without their
+# driving cells, which would count into every arc, since the top's own
+# drivers stand for them there.
+set ::clock_tree_built 1
+set salu_timing_views  1
+source $::env(FLOW_ROOT)/flow/salu_unit/setup.tcl
+set_propagated_clock [all_clocks]
 
-# The views are of the placed unit with ideal clocks, until the routed unit
-# replaces them.
-estimate_parasitics -placement
+set views [file dirname $::env(FLOW_OUTPUT)]
+set spef  $views/salu_unit_$corner.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
 write_timing_model -library_name salu_unit_$corner -cell_name salu_unit $views/salu_unit_$corner.lib
+report_clock_latency > $views/reports/latency_$corner.rpt
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)

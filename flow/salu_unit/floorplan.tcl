@@ -162,7 +162,7 @@ foreach {name x orient} $macro_x {
 # index and hazard ports, clocks and test, then operands and results beside
 # the datapath under the macros.
 set pin_groups {
-    ring_in_data* ring_in_valid ring_out_data* ring_out_valid ring_rst_n ctl_idle ctl_bist_busy
+    ring_address* ring_in_data* ring_in_valid ring_out_data* ring_out_valid ring_rst_n ctl_idle ctl_bist_busy
     hz_index* hz_match* cm_valid cm_commit xb_valid xb_instr_sel* xb_index*
     ring_clk core_clk core_rst_n scan_en test_mode scan_in* scan_out*
     xb_opa* xb_opb* res_valid res_data*

@@ -36,21 +36,53 @@ set density    [expr {$logic_power / $supply / ($core_area - $macro_area)}]
 # ----------------------------------------------------------------------------
 
 # The unit may drop 0.6% of the supply on each net, from its M6 pins to the
-# cells. Half is given to the rails between M5 straps, 30% to the M5 straps
-# between M6 straps, and the rest is left to the vias.
+# cells. The drop is largest where the logic is densest: the top rows of the
+# datapath, right under the macro row, hold the banks' read and write
+# registers. At placement one rail there carries 16 times the mean current of
+# a rail, and a window of one M5 by one M6 pitch 4.5 times the mean density.
 set drop_budget [expr {0.006 * $supply}]
 set row_height  0.27
+set rail_peak   16.0
+set window_peak 4.5
+set rail_amps   [expr {$rail_peak * $density * $row_height}]
+set window_amps [expr {$window_peak * $density}]
 
-# M1 and M2 rails in parallel, ohm per um
-set rail_ohm [expr {1.0 / (1.0 / 70.4 + 1.0 / 46.2)}]
-set m5_width 0.12
-set m5_ohm   [expr {19.3 * 0.024 / $m5_width}]
-set m6_width 0.288
+# Sign-off's resistances: M1 and M2 rails in parallel and the M5 strap per
+# um, the M2 to M5 stack under a 0.12 um strap (3, 2 and 2 cuts), and the M5
+# to M6 via (2 cuts).
+set rail_ohm  [expr {1.0 / (1.0 / 70.4 + 1.0 / 46.2)}]
+set m5_width  0.12
+set m5_ohm    [expr {0.463 / $m5_width}]
+set stack_ohm [expr {17.2 / 3 + 17.2 / 2 + 11.8 / 2}]
+set via5_ohm  [expr {11.8 / 2}]
+set m6_width  0.288
 
-set m5_pitch [expr {sqrt(8 * 0.5 * $drop_budget / ($density * $row_height * $rail_ohm))}]
-set m5_pitch [expr {floor($m5_pitch / 0.432) * 0.432}]
-set m6_pitch [expr {sqrt(8 * 0.3 * $drop_budget / ($density * $m5_pitch * $m5_ohm))}]
-set m6_pitch [expr {floor($m6_pitch / 0.27) * 0.27}]
+# The M6 pitch stays at 18 rows. The via and strap terms grow with both
+# pitches, but only a finer M5 pitch also shortens the rails and unloads the
+# stacks, so the M5 pitch is the one solved for, in steps of 0.432 um.
+set m6_pitch [expr {18 * $row_height}]
+
+proc grid_drop {pitch} {
+    global rail_amps window_amps rail_ohm m5_ohm stack_ohm via5_ohm m6_pitch
+    set rails  [expr {$rail_amps * $rail_ohm * $pitch * $pitch / 8}]
+    set stacks [expr {$rail_amps * $pitch * $stack_ohm}]
+    set straps [expr {$window_amps * $pitch * $m5_ohm * $m6_pitch * $m6_pitch / 8}]
+    set vias   [expr {$window_amps * $pitch * $m6_pitch * $via5_ohm}]
+    return [list $rails $stacks $straps $vias]
+}
+
+set m5_pitch 0.0
+for {set step 1} {$step <= 48} {incr step} {
+    set pitch [expr {$step * 0.432}]
+    if {[tcl::mathop::+ {*}[grid_drop $pitch]] > $drop_budget} {
+        break
+    }
+    set m5_pitch $pitch
+}
+if {$m5_pitch == 0.0} {
+    error "no M5 pitch meets the drop budget of [expr {$drop_budget * 1e3}] mV"
+}
+lassign [grid_drop $m5_pitch] rail_drop stack_drop strap_drop via_drop
 
 # Over the macros each net gets two straps a macro, so every M4 stripe of the
 # macro is fed from both halves.
@@ -61,6 +93,9 @@ puts [format "power: logic %.2f mW, %.3g A/um2 over %.0f um2; budget %.2f mV a n
     [expr {$logic_power * 1e3}] $density [expr {$core_area - $macro_area}] [expr {$drop_budget * 1e3}]]
 puts [format "power: M5 pitch %.3f um, M6 pitch %.3f um, M5 over macros %.3f um" \
     $m5_pitch $m6_pitch $macro_pitch]
+puts [format "power: peak drop %.2f mV (rails %.2f, stacks %.2f, M5 %.2f, M5 to M6 vias %.2f)" \
+    [expr {($rail_drop + $stack_drop + $strap_drop + $via_drop) * 1e3}] \
+    [expr {$rail_drop * 1e3}] [expr {$stack_drop * 1e3}] [expr {$strap_drop * 1e3}] [expr {$via_drop * 1e3}]]
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -75,7 +110,69 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
-    -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+    -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -starts_with GROUND
+
+# Rows stop at the die edges and at the macros' keep-outs, wherever the
+# pattern leaves its straps. A rail end is fed from one side only, and the
+# ends beside the macros hold the drivers of the bank pins, the densest logic
+# of the unit. Where the nearest strap of a net lies more than a quarter
+# pitch inside a row end, an extra strap of that net is added near the end.
+set regular {}
+for {set x [expr {$m5_pitch / 4}]} {$x < [$core dx] / double($dbu)} {set x [expr {$x + $m5_pitch / 2}]} {
+    lappend regular $x [expr {[llength $regular] % 4 == 0 ? "VSS" : "VDD"}]
+}
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_ends [list [expr {[$box xMin] / double($dbu)}] 1] [list [expr {[$box xMax] / double($dbu)}] -1]
+}
+
+# The grid drops a strap that comes closer than about 0.35 um to one of the
+# other net, so extra straps keep that distance.
+proc strap_near {straps spot} {
+    foreach {x net} $straps {
+        if {abs($x - $spot) < 0.35 - 1e-6} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nearest_strap {straps net edge inward} {
+    set nearest inf
+    foreach {x strap_net} $straps {
+        set depth [expr {($x - $edge) * $inward}]
+        if {$strap_net eq $net && $depth >= 0.1 && $depth < $nearest} {
+            set nearest $depth
+        }
+    }
+    return $nearest
+}
+
+# The net whose strap lies deeper gets the place nearer the end.
+set edge_straps {}
+foreach end [lsort -unique $row_ends] {
+    lassign $end edge inward
+    set depths [lmap net {VSS VDD} {list $net [nearest_strap $regular $net $edge $inward]}]
+    foreach pair [lsort -real -decreasing -index 1 $depths] {
+        lassign $pair net nearest
+        if {$nearest <= $m5_pitch / 4} {
+            continue
+        }
+        set spot [expr {$edge + 0.4 * $inward}]
+        while {[strap_near [concat $regular $edge_straps] $spot]} {
+            set spot [expr {$spot + 0.05 * $inward}]
+        }
+        if {($spot - $edge) * $inward < $nearest} {
+            lappend edge_straps [format %.3f $spot] $net
+        }
+    }
+}
+foreach {x net} $edge_straps {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $x -number_of_straps 1 -nets $net
+}
+puts "power: [expr {[llength $edge_straps] / 2}] extra M5 straps at row ends: $edge_straps"
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
     -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}

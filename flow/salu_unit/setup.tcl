@@ -19,3 +19,14 @@ set scan_chains {
     core_clk {0 1 2}
     ring_clk {3}
 }
+
+# The banks' inputs get 20 ps of hold beyond the rest, for the wires and the
+# flat timing of the top, which the estimates before routing cannot foresee.
+proc macro_hold_margin {} {
+    set macros [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {$inst getName} else continue
+    }]]
+    set_clock_uncertainty -hold 28 [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
+    return $macros
+}
+

@@ -1,0 +1,19 @@
+name,figure,value
+salu_unit,bench_cycles,30407
+salu_unit,bench_decision_latency_cycles,5
+salu_unit,bench_headers_per_cycle,1
+salu_unit,bench_rmw_window_cycles,4
+salu_unit,bench_updates_per_unit_cycle,1
+salu_unit,cell_area_um2,1016.75
+salu_unit,core_area_um2,6139.93
+salu_unit,die_area_um2,6139.93
+salu_unit,excepted_endpoints,990
+salu_unit,exceptions,11
+salu_unit,hold_slack_ns,0.010461
+salu_unit,max_delays_ns,0.9
+salu_unit,period_ns,0.943
+salu_unit,power_mw,14.3866
+salu_unit,setup_slack_ns,0.052926
+salu_unit,synth_cells,5615
+salu_unit,timed_endpoints,8642
+salu_unit,wire_length_um,62995.8
