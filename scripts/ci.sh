@@ -36,8 +36,8 @@ signoff_step() {
 
 # Sign-off checks on the sources
 signoff_step lock            lock
-signoff_step unit-function   run signoff/salu_unit.toml --only lock,design,bench,mutants --out build/ci/signoff_unit
-signoff_step top-function    run signoff/salu.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+signoff_step unit-function   run signoff/salu_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_unit
+signoff_step top-function    run signoff/salu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # Unit through placement, its checks and equivalence
 step unit-flow make ci-flow
