@@ -14,7 +14,9 @@ router's, and DRC the detailed router's markers. Area is the placed
 cell and macro area (``report_design_area``), or the synthesized cell area
 where the stage is synthesis. A dash means the stage did
 not produce the figure. The records named in the last column describe the
-runs that decided something. A commit marked + is the working tree on that
+runs that decided something. A commit marked with + is the base of a
+working tree whose changes the next flow commit took in (baa945f+ went into
+ea97f9e). A commit marked + is the working tree on that
 commit with the changes that its record describes.
 
 .. list-table::
