@@ -26,6 +26,16 @@ name = "bist"
 sdc  = ["constraints/salu_unit_bist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+# The unit's own ports, where hz_match is seen in cycles whose pipe slots are
+# empty. The top filters those bits before its decision.
+[[extra_bench]]
+top      = "salu_unit_tb"
+files    = ["tb/salu_unit_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # Every port is registered at the unit's edge. The share outside the unit is

@@ -133,6 +133,15 @@ package salu_ref_pkg;
         bit [63:0]      pair [UNITS][KEYS];
         bit [1:0]       known [UNITS][KEYS];
 
+        // read-data bits held by an injected bank fault, and coupling
+        // faults where raising a bit of one row sets it in another
+        bit [63:0]      fault_mask [UNITS][8];
+        bit [63:0]      fault_value [UNITS][8];
+        bit             coupling_on [UNITS][8];
+        int             coupling_bit [UNITS][8];
+        bit [6:0]       coupling_row [UNITS][8];
+        bit [6:0]       coupling_victim [UNITS][8];
+
         // deferred-key table and per-unit history of the pipe
         entry_t         entries [ENTRIES];
         slot_t          slots [UNITS][8];
@@ -155,6 +164,12 @@ package salu_ref_pkg;
             adoptions   = 0;
             for (int u = 0; u < UNITS; u++)
                 bist_state[u] = BIST_IDLE;
+            for (int u = 0; u < UNITS; u++)
+                for (int b = 0; b < 8; b++) begin
+                    fault_mask[u][b]  = 64'd0;
+                    fault_value[u][b] = 64'd0;
+                    coupling_on[u][b] = 1'b0;
+                end
             for (int u = 0; u < UNITS; u++)
                 for (int k = 0; k < KEYS; k++) begin
                     pair[u][k]  = 64'd0;
@@ -457,6 +472,28 @@ package salu_ref_pkg;
         // Read-modify-write of one unit
         // ====================================================================
 
+        // A write that may raise the coupled bit leaves the victim unknown,
+        // because packets in flight can read it before or after the write.
+        function void couple(int u, bit [9:0] key, bit sure, bit [1:0] old_known, bit [63:0] new_pair,
+                             bit [1:0] new_known);
+            int  b;
+            int  lane;
+            b = key[2:0];
+            if (!coupling_on[u][b] || key[9:3] != coupling_row[u][b])
+                return;
+            lane = coupling_bit[u][b] / 32;
+            if (!sure || !old_known[lane] || !new_known[lane]
+                || (!pair[u][key][coupling_bit[u][b]] && new_pair[coupling_bit[u][b]]))
+                forget(u, {coupling_victim[u][b], key[2:0]});
+        endfunction
+
+        // the pair as the bank returns it, faults included
+        function bit [63:0] read_pair(int u, bit [9:0] key);
+            bit [63:0] mask;
+            mask = fault_mask[u][key[2:0]];
+            return (pair[u][key] & ~mask) | (fault_value[u][key[2:0]] & mask);
+        endfunction
+
         function void execute(header_t h, int u, ref outcome_t o);
             bit [1:0]  select;
             bit [10:0] word;
@@ -479,7 +516,7 @@ package salu_ref_pkg;
             key       = o.key[u];
             a         = source(word[6:3], h.field, h.timestamp);
             b         = source(word[10:7], h.field, h.timestamp);
-            old_pair  = pair[u][key];
+            old_pair  = read_pair(u, key);
             old_known = known[u][key];
 
             case (op[15:14])
@@ -512,6 +549,8 @@ package salu_ref_pkg;
                 result_known = new_known;
             end
 
+            if (!condition_known || condition)
+                couple(u, key, condition_known, old_known, new_pair, new_known);
             pair[u][key]  = new_pair;
             known[u][key] = new_known;
             o.data[64 * u +: 64]       = result;
@@ -626,10 +665,21 @@ package salu_ref_pkg;
             end
         endfunction
 
+        // BIST status bits 5:1 that the unit's faults call for
+        function bit [4:0] bist_expected(int u);
+            for (int b = 0; b < 8; b++)
+                if (fault_mask[u][b] != 64'd0 || coupling_on[u][b])
+                    return {3'(b), 2'b11};
+            return 5'b00001;
+        endfunction
+
+        // March C- writes zeros last, and a coupled bit is set only by a
+        // write of one, so a run that reports the expected status leaves
+        // every pair at zero on a faulty unit too.
         function void bist_finished(int u, bit [4:0] status);
             bist_state[u]  = BIST_IDLE;
             bist_status[u] = status;
-            if (status == 5'b00001)
+            if (status == bist_expected(u))
                 clear_unit(u);
             else
                 forget_unit(u);

@@ -248,6 +248,108 @@ module salu_tb;
     int        min_free_seen = 16;
 
     // ========================================================================
+    // Bank faults of the register-file model
+    // ========================================================================
+
+    // The register-file model applies the faults of +regfile_fault (entries
+    // PATH:BIT:VALUE or PATH:BIT:ROW>VICTIM, comma separated) to every bank
+    // whose instance name contains PATH. The bench applies the same rule to
+    // the RTL's names.
+    function automatic bit name_contains(string text, string part);
+        if (part.len() == 0)
+            return 1'b0;
+        for (int i = 0; i + part.len() <= text.len(); i++)
+            if (text.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic void add_fault(string entry);
+        int    first;
+        int    second;
+        int    bit_number;
+        string path;
+        string number;
+        string value;
+        string row;
+        string victim;
+        string bank_name;
+        bit    coupled;
+        first  = -1;
+        second = -1;
+        for (int i = entry.len() - 1; i >= 0; i--)
+            if (entry[i] == 8'h3A) begin
+                if (second < 0)
+                    second = i;
+                else if (first < 0)
+                    first = i;
+            end
+        if (first <= 0 || second <= first + 1 || second >= entry.len() - 1) begin
+            fail($sformatf("bad fault entry '%s'", entry));
+            return;
+        end
+        path       = entry.substr(0, first - 1);
+        number     = entry.substr(first + 1, second - 1);
+        value      = entry.substr(second + 1, entry.len() - 1);
+        bit_number = number.atoi();
+        if (bit_number < 0 || bit_number > 63) begin
+            fail($sformatf("bad fault bit in '%s'", entry));
+            return;
+        end
+        // March C- finds a coupling fault between rows two or more apart,
+        // where the read of the victim does not share an edge with the write.
+        coupled = 1'b0;
+        for (int i = 0; i < value.len(); i++)
+            if (value[i] == 8'h3E) begin
+                row     = value.substr(0, i - 1);
+                victim  = value.substr(i + 1, value.len() - 1);
+                coupled = 1'b1;
+            end
+        if (coupled && (row.atoi() - victim.atoi() < 2 && victim.atoi() - row.atoi() < 2)) begin
+            fail($sformatf("coupled rows less than two apart in '%s'", entry));
+            return;
+        end
+        for (int u = 0; u < UNITS; u++)
+            for (int b = 0; b < 8; b++) begin
+                bank_name = $sformatf("salu_tb.dut.g_unit[%0d].u_unit.u_banks.g_bank[%0d].u_bank.u_macro", u, b);
+                if (!name_contains(bank_name, path))
+                    continue;
+                if (coupled) begin
+                    model.coupling_on[u][b]     = 1'b1;
+                    model.coupling_bit[u][b]    = bit_number;
+                    model.coupling_row[u][b]    = row.atoi();
+                    model.coupling_victim[u][b] = victim.atoi();
+                end else begin
+                    model.fault_mask[u][b][bit_number]  = 1'b1;
+                    model.fault_value[u][b][bit_number] = value.atoi() != 0;
+                end
+            end
+    endfunction
+
+    function automatic void read_faults();
+        string list;
+        int    start;
+        if (!$value$plusargs("regfile_fault=%s", list))
+            return;
+        start = 0;
+        for (int i = 0; i <= list.len(); i++)
+            if (i == list.len() || list[i] == 8'h2C) begin
+                if (i > start)
+                    add_fault(list.substr(start, i - 1));
+                start = i + 1;
+            end
+        for (int u = 0; u < UNITS; u++)
+            for (int b = 0; b < 8; b++) begin
+                if (model.fault_mask[u][b] != 64'd0)
+                    $display("fault: unit %0d bank %0d read bits %h held at %h", u, b, model.fault_mask[u][b],
+                             model.fault_value[u][b] & model.fault_mask[u][b]);
+                if (model.coupling_on[u][b])
+                    $display("fault: unit %0d bank %0d bit %0d raised in row %0d sets row %0d", u, b,
+                             model.coupling_bit[u][b], model.coupling_row[u][b], model.coupling_victim[u][b]);
+            end
+    endfunction
+
+    // ========================================================================
     // Core reset as the bench sees it
     // ========================================================================
 
@@ -891,11 +993,9 @@ module salu_tb;
         write_reg(0, 8'h00, {31'd0, value});
     endtask
 
-    // starts BIST on the units in the mask and waits for each to pass
+    // starts BIST on the units in the mask and waits for each to end
     task automatic run_bist(bit [7:0] units);
         longint started [UNITS];
-        int     polls;
-        bit     busy;
         for (int u = 0; u < UNITS; u++)
             if (units[u]) begin
                 write_reg(u + 1, 8'h01, 32'd1);
@@ -903,6 +1003,14 @@ module salu_tb;
                     fail($sformatf("BIST start on unit %0d not done", u));
                 started[u] = ring_back_core;
             end
+        finish_bist(units, started);
+    endtask
+
+    // polls each unit in the mask until its BIST ends, and checks the status
+    // against the faults that the register-file model holds
+    task automatic finish_bist(bit [7:0] units, longint started [UNITS]);
+        int     polls;
+        bit     busy;
         for (int u = 0; u < UNITS; u++) begin
             if (!units[u])
                 continue;
@@ -917,8 +1025,9 @@ module salu_tb;
                     bist_seen_running(u, started[u], ring_sent_core);
                 end else if (ring_value[1]) begin
                     busy = 1'b0;
-                    if (ring_value[5:2] != 4'd0)
-                        fail($sformatf("BIST of unit %0d failed, status %h", u, ring_value));
+                    if (ring_value[5:1] != model.bist_expected(u))
+                        fail($sformatf("BIST of unit %0d status %h, expected %h", u, ring_value,
+                                       {26'd0, model.bist_expected(u), 1'b0}));
                     model.bist_finished(u, ring_value[5:1]);
                 end else begin
                     fail($sformatf("BIST of unit %0d neither running nor done: %h", u, ring_value));
@@ -1461,9 +1570,13 @@ module salu_tb;
             write_reg(u + 1, 8'h01, 32'hFFFF_FFFE);
             read_reg(u + 1, 8'h01);
         end
-        reg_access(1, 1'b0, 8'h02, 32'h0102_0304, M_REFUSED);
-        reg_access(4, 1'b1, 8'h07, 32'h0506_0708, M_REFUSED);
-        reg_access(5, 1'b0, 8'h0C, 32'h090A_0B0C, M_REFUSED);
+        // addresses that no unit has, next to its own
+        for (int u = 0; u < UNITS; u++) begin
+            reg_access(u + 1, 1'b0, 8'h02 + u % 6, 32'h0102_0304 + u, M_REFUSED);
+            reg_access(u + 1, 1'b1, 8'h0C + 8'h13 * u, 32'h0506_0708 + u, M_REFUSED);
+            reg_access(u + 1, 1'b0, 8'h81 ^ (8'h10 << (u % 3)), 32'h090A_0B0C + u, M_REFUSED);
+            reg_access(u + 1, 1'b1, 8'h08 | (8'h10 << (u % 4)), 32'h0D0E_0F10 + u, M_REFUSED);
+        end
         reg_access(8, 1'b1, 8'hFF, 32'h0D0E_0F10, M_REFUSED);
         reg_access(9, 1'b0, 8'h00, 32'h1122_3344, M_PASS);
         reg_access(255, 1'b1, 8'h01, 32'h5566_7788, M_PASS);
@@ -1478,8 +1591,10 @@ module salu_tb;
         hold(1'b0);
         read_reg(0, 8'h00);
         read_reg(0, 8'h01);
-        reg_access(2, 1'b1, 8'h00, 32'd1, M_REFUSED);
-        reg_access(2, 1'b1, 8'h01, 32'd1, M_REFUSED);
+        for (int u = 0; u < UNITS; u++) begin
+            reg_access(u + 1, 1'b1, 8'h00, 32'd1, M_REFUSED);
+            reg_access(u + 1, 1'b1, 8'h01, 32'd1, M_REFUSED);
+        end
         write_reg(2, 8'h01, 32'd0);
 
         // not idle: an entry on unit 1 whose replay is lost
@@ -1497,12 +1612,20 @@ module salu_tb;
         read_reg(3, 8'h00);
 
         // not idle: a header every eight cycles while HOLD is set
-        for (int k = 0; k < 60; k++)
-            queue_packet(make_header({8{random32()}}, 32'd20 + k, 8'h00, 16'h0000), cyc + 10 + 8 * k, 1'b1);
+        headers_on = 1'b1;
+        fork
+            while (headers_on) begin
+                queue_packet(make_header({8{random32()}}, 32'd20, 8'h00, 16'h0000), cyc + 2, 1'b1);
+                core_cycles(8);
+            end
+        join_none
         core_cycles(30);
-        reg_access(5, 1'b1, 8'h00, 32'd1, M_REFUSED);
-        reg_access(6, 1'b1, 8'h01, 32'd1, M_REFUSED);
+        for (int u = 0; u < UNITS; u++) begin
+            reg_access(u + 1, 1'b1, 8'h00, 32'd1, M_REFUSED);
+            reg_access(u + 1, 1'b1, 8'h01, 32'd1, M_REFUSED);
+        end
         read_reg(0, 8'h01);
+        headers_on = 1'b0;
         drain();
         core_cycles(20);
         write_reg(5, 8'h00, 32'd1);
@@ -1513,6 +1636,110 @@ module salu_tb;
         write_reg(2, 8'h00, 32'd1);
         read_reg(2, 8'h00);
         read_reg(0, 8'h01);
+
+        // idle per unit with twelve entries held on the other units
+        write_reg(0, 8'h02, 32'h0000_7FFF);
+        check_unit_idle(8'h0F);
+        check_unit_idle(8'hF0);
+        fold_sweep();
+    endtask
+
+    bit headers_on = 1'b0;
+
+    // Twelve entries are held, each on one unit of the mask, so that the
+    // table's upper half is in use too. FOLD and a BIST start must then be
+    // refused on those units and done on the others.
+    task automatic check_unit_idle(bit [7:0] busy_units);
+        header_t    a;
+        header_t    b;
+        bit [15:0]  tags [$];
+        longint     started [UNITS];
+        bit [7:0]   started_units;
+        longint     base;
+        int         unit;
+        int         r;
+
+        // entries, their replays held
+        unit = 0;
+        base = cyc + 10;
+        for (int i = 0; i < 12; i++) begin
+            while (!busy_units[unit])
+                unit = (unit + 1) % UNITS;
+            a = make_header({8{32'h0000_0100 + i + 16 * busy_units}}, 32'd600 + 2 * i, 8'd1 << unit, 16'h0000);
+            b = make_header({8{32'h0000_0100 + i + 16 * busy_units}}, 32'd601 + 2 * i, 8'd1 << unit, 16'h0000);
+            replay_release[b.tag] = cyc + 1000000;
+            tags.push_back(b.tag);
+            queue_packet(a, base + 8 * i, 1'b1);
+            queue_packet(b, base + 8 * i + 1, 1'b1);
+            unit = (unit + 1) % UNITS;
+        end
+        core_cycles(8 * 12 + 40);
+        hold(1'b1);
+        core_cycles(20);
+        read_reg(0, 8'h01);
+        if (model.used_entries() != 12)
+            fail($sformatf("%0d entries held, expected 12", model.used_entries()));
+
+        // FOLD, then BIST on every unit
+        for (int u = 0; u < UNITS; u++) begin
+            write_reg(u + 1, 8'h00, 32'd1);
+            if (ring_status != (busy_units[u] ? 2'b10 : 2'b01))
+                fail($sformatf("FOLD write on unit %0d with %s: status %b", u,
+                               busy_units[u] ? "an entry" : "no entry", ring_status));
+            read_reg(u + 1, 8'h00);
+        end
+        started_units = 8'd0;
+        for (int u = 0; u < UNITS; u++) begin
+            write_reg(u + 1, 8'h01, 32'd1);
+            if (ring_status != (busy_units[u] ? 2'b10 : 2'b01))
+                fail($sformatf("BIST start on unit %0d with %s: status %b", u,
+                               busy_units[u] ? "an entry" : "no entry", ring_status));
+            if (ring_status == 2'b01) begin
+                started_units[u] = 1'b1;
+                started[u]       = ring_back_core;
+            end
+        end
+        finish_bist(started_units, started);
+
+        // the replays free the entries
+        foreach (tags[i]) begin
+            r = find_recirc(tags[i]);
+            if (r < 0)
+                fail($sformatf("replay of tag %h not held", tags[i]));
+            else
+                recirc_q[r].ready = cyc + 2 + i;
+        end
+        drain();
+        read_reg(0, 8'h01);
+        if (model.used_entries() != 0)
+            fail($sformatf("%0d entries left after the replays", model.used_entries()));
+    endtask
+
+    // Each unit folds its own field, whose low bits are picked so that the
+    // folded index steps through every key twice, from other upper bits.
+    task automatic fold_sweep();
+        bit [255:0] field;
+        bit [31:0]  index;
+        for (int u = 0; u < UNITS; u++) begin
+            if (!model.fold_mode[u])
+                fail($sformatf("unit %0d not in fold mode 1 for the sweep", u));
+            for (int s = 0; s < 4; s++) begin
+                write_reg(0, 8'h20 + 4 * u + s, {21'd0, 4'd8, 4'd9, 3'(u)});
+                write_reg(u + 1, 8'h08 + s, 32'h1_0009);
+            end
+        end
+        hold(1'b0);
+        for (int pass = 0; pass < 2; pass++)
+            for (int k = 0; k < KEYS; k++) begin
+                for (int u = 0; u < UNITS; u++) begin
+                    index       = random32();
+                    index[9:0]  = k[9:0] ^ index[19:10] ^ index[29:20] ^ {8'd0, index[31:30]};
+                    field[32 * u +: 32] = index;
+                end
+                queue_packet(make_header(field, 32'd4000 + KEYS * pass + k, 8'hFF, random32()), 0, 1'b0);
+            end
+        drain();
+        hold(1'b1);
     endtask
 
     // BIST refused, accepted, passing, and a header that meets it
@@ -1551,8 +1778,9 @@ module salu_tb;
                 bist_seen_running(0, started, ring_sent_core);
             end else begin
                 running = 1'b0;
-                if (ring_value[5:1] != 5'b00001)
-                    fail($sformatf("BIST of unit 0 status %h", ring_value));
+                if (ring_value[5:1] != model.bist_expected(0))
+                    fail($sformatf("BIST of unit 0 status %h, expected %h", ring_value,
+                                   {26'd0, model.bist_expected(0), 1'b0}));
                 model.bist_finished(0, ring_value[5:1]);
             end
         end
@@ -2121,6 +2349,7 @@ module salu_tb;
             end
         for (int i = 0; i < 20; i++)
             void'(random32());
+        read_faults();
         case (test_name)
             "workload":   begin max_cycles = 50000;  test_workload();       end
             "hotflow":    begin max_cycles = 30000;  test_hotflow(1'b0);    end
@@ -2131,7 +2360,7 @@ module salu_tb;
             "ageout":     begin max_cycles = 30000;  test_ageout();         end
             "core_reset": begin max_cycles = 60000;  test_core_reset();     end
             "ring_reset": begin max_cycles = 30000;  test_ring_reset();     end
-            "registers":  begin max_cycles = 40000;  test_registers();      end
+            "registers":  begin max_cycles = 80000;  test_registers();      end
             "bist":       begin max_cycles = 40000;  test_bist();           end
             "protocol":   begin max_cycles = 40000;  test_protocol();       end
             default: fail($sformatf("unknown test %s", test_name));
