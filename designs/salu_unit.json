@@ -60,11 +60,11 @@
       "+test=order",
       "+test=pressure +seed=3",
       "+test=disobey +seed=4",
-      "+test=ageout +regfile_fault=g_unit[0].u_unit.u_banks.g_bank[6]:40:17>99",
+      "+test=ageout +regfile_fault=g_unit[0]*g_bank[6]:40:17>99",
       "+test=core_reset +seed=5",
       "+test=ring_reset +seed=6",
-      "+test=registers +regfile_fault=g_unit[0].u_unit.u_banks.g_bank[4]:3:1,g_unit[2].u_unit.u_banks.g_bank[2]:21:90>30",
-      "+test=bist +seed=7 +regfile_fault=g_unit[0].u_unit.u_banks.g_bank[5]:32:1,g_unit[2].u_unit.u_banks.g_bank[7]:47:0,g_unit[6].u_unit.u_banks.g_bank[6]:60:0,g_unit[6].u_unit.u_banks.g_bank[3]:33:1"
+      "+test=registers +regfile_fault=g_unit[0]*g_bank[4]:3:1,g_unit[2]*g_bank[2]:21:90>30",
+      "+test=bist +seed=7 +regfile_fault=g_unit[0]*g_bank[5]:32:1,g_unit[2]*g_bank[7]:47:0,g_unit[6]*g_bank[6]:60:0,g_unit[6]*g_bank[3]:33:1"
     ],
     "instance": "dut.g_unit[0].u_unit"
   },

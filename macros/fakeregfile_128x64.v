@@ -22,7 +22,7 @@ module fakeregfile_128x64 (
     // ========================================================================
 
     // +regfile_fault=ENTRY[,ENTRY...] acts on every instance whose name
-    // contains the entry's PATH. PATH:BIT:VALUE holds read-data bit BIT at
+    // contains the entry's PATH, whose parts between '*' may be apart. PATH:BIT:VALUE holds read-data bit BIT at
     // VALUE. PATH:BIT:ROW>VICTIM is a coupling fault, where a write that
     // raises bit BIT of row ROW also sets that bit in row VICTIM.
     // Backslashes and blanks are left out of the name, so that escaped
@@ -43,13 +43,32 @@ module fakeregfile_128x64 (
         return result;
     endfunction
 
-    function automatic bit contains(input string text, input string part);
-        if (part.len() == 0)
+    // The parts of PATH between '*' must stand in the name in that order,
+    // because a flattened netlist may rename the levels between them.
+    function automatic bit contains(input string text, input string path);
+        int    position;
+        int    start;
+        int    found;
+        string part;
+        if (path.len() == 0)
             return 1'b0;
-        for (int i = 0; i + part.len() <= text.len(); i++)
-            if (text.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
+        position = 0;
+        start    = 0;
+        for (int i = 0; i <= path.len(); i++)
+            if (i == path.len() || path[i] == 8'h2A) begin
+                if (i > start) begin
+                    part  = path.substr(start, i - 1);
+                    found = -1;
+                    for (int j = position; j + part.len() <= text.len() && found < 0; j++)
+                        if (text.substr(j, j + part.len() - 1) == part)
+                            found = j;
+                    if (found < 0)
+                        return 1'b0;
+                    position = found + part.len();
+                end
+                start = i + 1;
+            end
+        return 1'b1;
     endfunction
 
     // one entry of the list

@@ -253,15 +253,34 @@ module salu_tb;
 
     // The register-file model applies the faults of +regfile_fault (entries
     // PATH:BIT:VALUE or PATH:BIT:ROW>VICTIM, comma separated) to every bank
-    // whose instance name contains PATH. The bench applies the same rule to
-    // the RTL's names.
-    function automatic bit name_contains(string text, string part);
-        if (part.len() == 0)
+    // whose instance name contains PATH, the parts of PATH between '*' in
+    // order. A flattened netlist renames the levels inside a unit, so the
+    // runs name a unit and a bank with '*' between them. The bench applies
+    // the same rule to the RTL's names.
+    function automatic bit name_contains(string text, string path);
+        int    position;
+        int    start;
+        int    found;
+        string part;
+        if (path.len() == 0)
             return 1'b0;
-        for (int i = 0; i + part.len() <= text.len(); i++)
-            if (text.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
+        position = 0;
+        start    = 0;
+        for (int i = 0; i <= path.len(); i++)
+            if (i == path.len() || path[i] == 8'h2A) begin
+                if (i > start) begin
+                    part  = path.substr(start, i - 1);
+                    found = -1;
+                    for (int j = position; j + part.len() <= text.len() && found < 0; j++)
+                        if (text.substr(j, j + part.len() - 1) == part)
+                            found = j;
+                    if (found < 0)
+                        return 1'b0;
+                    position = found + part.len();
+                end
+                start = i + 1;
+            end
+        return 1'b1;
     endfunction
 
     function automatic void add_fault(string entry);
