@@ -165,3 +165,124 @@ commit with the changes that its record describes.
      - 0
      - 3,308
      - *Unit back end*
+   * - place-5
+     - working tree on 45a92e7
+     - salu
+     - detailed placement
+     - +13.94
+     - 0
+     - -4.37
+     - --
+     - --
+     - 53,622
+     - 
+   * - clock-2
+     - working tree on 45a92e7
+     - salu
+     - clock trees, repair
+     - -394.97
+     - -15,070.54
+     - +9.70
+     - --
+     - --
+     - 54,075
+     - *Top back end*
+   * - clock-3
+     - working tree on 45a92e7
+     - salu
+     - clock trees, repair
+     - +15.47
+     - 0
+     - +9.99
+     - --
+     - --
+     - 54,102
+     - *Top back end*
+   * - route-4
+     - working tree on 45a92e7
+     - salu
+     - global route (detailed route stopped)
+     - +66.45
+     - 0
+     - +10.00
+     - 0
+     - --
+     - 54,295
+     - *Top back end*
+   * - route-5
+     - working tree on 45a92e7
+     - salu
+     - fill, GDS
+     - +101.31
+     - 0
+     - +9.36
+     - 0
+     - 0
+     - 54,312
+     - *Top back end*
+   * - route-6
+     - working tree on 45a92e7
+     - salu
+     - fill, GDS
+     - +101.10
+     - 0
+     - +9.36
+     - 0
+     - 0
+     - 54,312
+     - *Top back end*
+   * - signoff-3
+     - working tree on 45a92e7
+     - salu
+     - sign-off of route-6 (stopped in drc)
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 54,312
+     - *Top back end*
+   * - route-7
+     - working tree on 45a92e7
+     - salu
+     - fill, GDS
+     - +53.41
+     - 0
+     - +8.93
+     - 0
+     - 0
+     - 54,193
+     - *Top back end*
+   * - signoff-4
+     - working tree on 04d6b34
+     - salu
+     - sign-off of route-7
+     - S4_WNS
+     - S4_TNS
+     - S4_HOLD
+     - 0
+     - 0
+     - 54,193
+     - *Top back end*
+   * - so-u2
+     - 83806b6
+     - salu_unit
+     - sign-off of route-3
+     - +52.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,308
+     - *Unit sign-off*
+   * - so-u3
+     - 95b8bd5
+     - salu_unit
+     - sign-off of route-3, PASS
+     - +52.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,308
+     - *Unit sign-off*
