@@ -14,8 +14,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_ROOT    := $(CURDIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all unit unit-clock unit-route top unit-early top-early ci-flow check-floorplan unit-counts top-counts \
-        pictures clean-unit clean-top FORCE
+.PHONY: all unit unit-clock unit-route top top-clock top-route bumps unit-early top-early ci-flow check-floorplan \
+        unit-counts top-counts pictures clean-unit clean-top FORCE
 
 all: unit top
 
@@ -264,6 +264,60 @@ $(T)/4_place.odb: $(T)/stamp/place
 
 $(T)/%.def: $(T)/%.odb ;
 
+top-clock: $(T)/5_clock.def
+
+top-route: $(T)/final/salu.def $(T)/final/salu.gds $(T)/final/salu.png $(U)/views/salu_unit.gds
+
+TOP_CORNER_VIEWS := $(UNIT_VIEWS) $(U)/views/salu_unit_fast.lib
+
+$(T)/stamp/clock: $(T)/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_CORNER_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/clock.tcl,$(PNR_VALUES) $(FAST_LIBS))
+
+# Setup at the slow corner and hold at the fast one, each with the unit's
+# view of that corner.
+$(T)/5_clock.odb: $(T)/stamp/clock
+	$(call pnr_stage,salu,clock,$(T)/4_place.odb,FLOW_FAST_LIBS="$(FAST_LIBS)")
+
+$(T)/stamp/route: $(T)/5_clock.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_CORNER_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/route.tcl,$(PNR_VALUES) $(FAST_LIBS))
+
+$(T)/6_route.odb: $(T)/stamp/route
+	$(call pnr_stage,salu,route,$(T)/5_clock.odb,FLOW_FAST_LIBS="$(FAST_LIBS)")
+
+$(T)/final/salu.odb: $(T)/6_route.odb
+	@mkdir -p $(@D)
+	cp $(T)/6_route.odb $@
+	cp $(T)/6_route.def $(@D)/salu.def
+	cp $(T)/6_route.v $(@D)/salu.v
+
+$(T)/final/salu.def $(T)/final/salu.v: $(T)/final/salu.odb ;
+
+# The unit's abstract is replaced by its own GDS, whose register files stay
+# empty cells.
+TOP_GDS_LEFS := $(UNIT_GDS_LEFS) $(U)/views/salu_unit.lef
+
+$(T)/final/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(U)/views/salu_unit.lef
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(@D)
+
+$(T)/final/salu.gds: $(T)/final/salu.def $(T)/final/klayout.lyt $(U)/final/salu_unit.gds
+	@echo "== salu gds"
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=salu -rd in_def=$< \
+	    -rd in_files="$(UNIT_GDS_CELLS) $(U)/final/salu_unit.gds" -rd seal_file= -rd out_file=$(@D)/partial.gds \
+	    -rd tech_file=$(T)/final/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(T)/logs/gds.log 2>&1 || { tail -30 $(T)/logs/gds.log; exit 1; }; \
+	mv $(@D)/partial.gds $@; echo "gds $$(( $$(date +%s) - start )) s" >> $(T)/logs/times.txt
+
+$(T)/final/salu.png: $(T)/final/salu.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEFS=$(U)/views/salu_unit.lef \
+	    LAYOUT_RESOLUTION=0.25 $(VIEWER) scripts/layout_image.tcl
+
+# Sign-off of the top reads the unit's GDS beside its views.
+$(U)/views/salu_unit.gds: $(U)/final/salu_unit.gds
+	cp $< $@
+
 $(T)/stamp/bumps: $(T)/3_power.def FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(T)/power.json scripts/bump_sources.py,)
 
@@ -363,3 +417,38 @@ bist-sim: $(UNIT_FINAL) $(T)/4_place.v
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_final
 	$(PYTHON) scripts/bist_sim.py --top-netlist $(call sim_sources,$(UNIT_FINAL) $(T)/4_place.v) \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_top_place
+
+# ----------------------------------------------------------------------------
+# Target checks
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-early targets
+
+STA     ?= sta
+CHECKS  := $(BUILD)/checks
+SO_UNIT := $(BUILD)/signoff_unit
+SO_TOP  := $(BUILD)/signoff_top
+
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
+	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
+	--unit-netlist $(SO_UNIT)/layout/final.v --unit-parasitics $(SO_UNIT)/parasitics
+
+# Both levels' netlists and parasitics as the sign-off runs extracted them.
+# The checks read built results only and never start a build.
+flat-timing:
+	@mkdir -p $(CHECKS)
+	$(FLAT_TIMING) --top-netlist $(SO_TOP)/layout/final.v --top-parasitics $(SO_TOP)/parasitics \
+	    --work $(CHECKS)/flat_timing --json $(CHECKS)/flat_timing.json --report $(CHECKS)/flat_timing.txt
+
+# The placed top has no parasitics, so this run is preliminary and never passes.
+flat-timing-early:
+	@mkdir -p $(CHECKS)
+	$(FLAT_TIMING) --top-netlist $(T)/4_place.v --no-top-parasitics \
+	    --work $(CHECKS)/flat_timing_early --json $(CHECKS)/flat_timing_early.json \
+	    --report $(CHECKS)/flat_timing_early.txt
+
+targets:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/targets.py --unit-def $(U)/final/salu_unit.def --top-def $(T)/final/salu.def \
+	    --unit-lef $(U)/views/salu_unit.lef --unit-signoff $(SO_UNIT)/report.json \
+	    --top-signoff $(SO_TOP)/report.json --flat-timing $(CHECKS)/flat_timing.json --json $(CHECKS)/targets.json

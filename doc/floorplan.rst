@@ -233,16 +233,18 @@ its ``scan_out`` and every chain passes its input bit through unchanged.
 
 The top's height is rounded up so that the width is a whole number of
 2.16 um steps and the height exactly 1.5 times the width, which adds a
-little to the margins. The units are placed from the north margin down,
-each on a whole row, so the channels between them are 8.1 um. The table
-below gives the current result.
+little to the margins. The units are placed from the north edge of the
+core down, each on a whole M4 track step of 0.048 um, so that every unit
+pin lies on a track of the top. Rows and M4 tracks meet only every
+2.16 um, which would not leave the channels their 8 um, so the units are
+not held to the rows. The table below gives the current result.
 
 ==================================  ==================
 Quantity                            Value
 ==================================  ==================
 die                                 276.48 x 414.72 um
 units                               142.128 x 43.2 um
-channel between units               8.1 um
+channel between units               8.016 um
 spine                               122.3 um
 ==================================  ==================
 
@@ -268,22 +270,68 @@ Layer   Straps                      Connects
 M1, M2  rails                       the spine's cells
 M5, M6  unit pitches, spine and     rails to M7
         channels only
-M7      0.544 um, 10.8 um a net     the spine's M6 and every unit's M6 pins
-M8      1.6 um, 24 um a net         M7 to M9
-M9      1.6 um, one a bump column   the bumps
+M7      0.544 um, 10.8 um a net     the spine's M6
+M7      0.544 um, 5.4 um a net      every unit's M6 pins, over the units
+M8      two of 2 um, 24 um a net    M7 to M9
+M9      three of 2 um, one set a    the bumps
+        bump column
 ======  ==========================  =============================================
 
 Bumps stand on a 48 um grid centred on the die, 6 columns by 9 rows. Each
 column holds one net, VDD and VSS columns alternating from the west, so the
-M9 strap under a column carries its bumps' net. Each bump is fed as a 16 um
-pad on its strap: ``scripts/bump_sources.py`` reads the straps from the top's
-layout and writes the feed points, 2 um apart along each pad, as the
-sign-off configuration's power sources. It fails if a column holds straps
-of two nets or none, if the nets do not alternate, or if a pad runs off its
-strap.
+M9 straps under a column carry its bumps' net. Each bump is fed as a 16 um
+pad on the straps of its column: ``scripts/bump_sources.py`` reads the
+straps from the top's layout and writes the feed points, 2 um apart along
+each strap under each pad, as the sign-off configuration's power sources.
+It fails if a column holds straps of two nets or none, if the nets do not
+alternate, or if a pad runs off one of its straps.
+
+Each unit draws its current through M8 and M9, whose straps may be at most
+2 um wide and have 0.4 ohm a square. With one 1.6 um strap on each, the
+sign-off drop reached 7.8% on VDD, most of it along the M9 strap from the
+nearest bump to the M8 strap over a unit and along that M8 strap. The
+straps are therefore doubled on M8 and tripled on M9, 6.4 um apart, since
+the grid generator drops a strap that comes within about 2 um of another
+of its net there. Over the units, where no signal uses M7, its straps
+stand twice as dense as over the spine.
 
 Vias above M5 take the spacing of the design rules: V6 and V7 cuts at
-0.078 um pitch and V8 cuts at 0.114 um.
+0.078 um pitch and V8 cuts at 0.114 um. The grid stage fails unless every
+M6 supply pin of every unit takes V6 cuts from an M7 strap of its net. In
+the current layout each of the 144 pins takes 26 or 27 of them.
+
+3.4 Clock trees
+---------------
+
+The clock pins of the units are sinks of the top's trees, with the
+insertion delay that the unit's timing view gives, so the tree builder
+clocks the top's registers about as late as the units' own. The table
+below gives the arrival of ``core_clk`` in the current layout, with the
+units' register latency from their own sign-off (171.9 ps at SS and
+98.8 ps at FF).
+
+==================================  ================  ================
+Arrival                             SS                FF
+==================================  ================  ================
+top registers, mean                 409.7 ps          248.3 ps
+top registers, range                400.0 to 423.7    239.3 to 259.6
+unit clock pins                     218.2 to 236.3    137.5 to 154.9
+unit registers, mean                390.1 to 408.2    236.3 to 253.7
+==================================  ================  ================
+
+The mean of each unit's registers thus lies within 20 ps of the top's at
+SS and 12 ps at FF, against the specification's 100 ps of skew. The
+``ring_clk`` tree meets its units in the same way. ``scan_en`` gets a
+buffer tree of its own in the tree stage.
+
+3.5 Routing and fill
+--------------------
+
+Signal nets route on M2 to M7 and clocks on M4 to M7, so that M8 and M9
+carry supply alone. The spine is half empty, so before detailed routing
+the rows are filled with decap cells, and filler cells close the gaps that
+remain. That takes about 228,000 instances, where filler cells alone took
+1.7 million.
 
 4 Checks
 ========

@@ -257,9 +257,9 @@ commit with the changes that its record describes.
      - working tree on 04d6b34
      - salu
      - sign-off of route-7
-     - S4_WNS
-     - S4_TNS
-     - S4_HOLD
+     - +67.1
+     - 0
+     - +8.47
      - 0
      - 0
      - 54,193

@@ -37,12 +37,11 @@ this bears on the layout only.
 
 .. code-block:: text
 
-   before:  final | ... | -394.973 | -15070.8 | 88 | g_unit\[0\].u_unit/scan_en
-   after:   final | ... |  +36.373 |      0.0 |  0 | u_decision.order_q\[7\]$_SDFF_PP0_/D
+   clock-2: final | ... | -394.973 | -15070.8 | 88 | g_unit\[0\].u_unit/scan_en
+   route-7: final | ... |   41.156 |      0.0 |  0 | u_decision.hazard_qualify\[0\]$_SDFF_PP0_/D
 
 Hold repair at FF with 10 ps of margin added 3,370 buffers at the tree
-stage and 1,239 at global route, most of them on the scan links between
-neighbouring flops. ``scan_en`` has a tree of 453 buffers in 18 levels to
+stage and 1,239 at global route. ``scan_en`` has a tree of 436 buffers in 15 levels to
 its 5,661 pins.
 
 Routing and fill
@@ -52,7 +51,7 @@ The first detailed route stopped before its first pass, because 1,744 unit
 pins lay on no M4 track of the top (DRT-0073). The units stood on whole
 rows, and 0.27 um rows meet the 0.048 um M4 tracks only every 2.16 um. The
 units now stand on the M4 track step, with channels of 8.016 um, and the
-route closed with no marker in 41 s.
+route stage closed with no marker in 41 s.
 
 Filling the half-empty spine with filler cells after routing took 1.69
 million instances and a DEF of 199 MB. The rows are now filled with decap
@@ -105,4 +104,57 @@ global route, repair    +39.7    0      +10.2   0         --     54,193
 detailed route, fill    +53.4    0      +8.93   0         0      54,193
 ======================  =======  =====  ======  ========  =====  =========
 
-SIGNOFF_RESULTS
+Sign-off
+========
+
+Signoff-3 ran on route-6 and was stopped in its DRC once the grid had
+changed, after the timing, placement, routing, LVS and power checks had
+passed and the drop had failed. Signoff-4 ran on route-7 whole. Its timing with the units' views
+gave 67.1 ps of setup slack at SS, on the header's path into the order
+register of the decision, and 8.5 ps of hold at FF, on a scan link. The
+table below compares the two runs.
+
+=========================  =============  =============
+Item                       signoff-3      signoff-4
+=========================  =============  =============
+setup slack, SS            passed         +67.1 ps
+hold slack, FF             passed         +8.5 ps
+IR drop VDD                7.84%          1.22%
+IR drop VSS                6.34%          0.91%
+power                      --             134.4 mW
+DRC                        not finished   0 (236 windows)
+LVS, routing, placement    PASS           PASS
+verdict                    --             FAIL
+=========================  =============  =============
+
+The drop of signoff-4 peaks at 8.52 mV on VDD at the M6 pins of unit 3
+(199.368, 234.717), where the analysis feeds a unit's current, and at
+6.36 mV on VSS in the spine beside units 3 and 4 (118.935, 229.77).
+
+.. code-block:: text
+
+   pass drop/VDD 1.2169 % (at most 1.8), 8.52 mV at g_unit[3].u_unit (199.368, 234.717)
+   pass drop/VSS 0.90829 % (at most 1.8), 6.36 mV at _20451_ (118.935, 229.77)
+   SIGNOFF FAIL salu (not signed off): 27 passed; failed: grid, ir, record; open: levels
+
+Signoff-4 passed 27 checks. The checks grid and ir fail only on the rows
+``salu:grid:fed/*`` and ``salu:ir`` of ``signoff/pending``, which no fault
+stands under any longer. ``levels`` read the unit's earlier run, which had
+failed on its mutants. A run of ``levels`` alone after it found the unit's
+passing run and failed only on the row ``salu:levels``. The three rows must
+go from ``signoff/pending``. ``record`` finds no row for the top in
+``runs/signoff.csv``, which a whole run with ``--record`` writes.
+
+Flat timing of the top with the units' netlists and parasitics, by
+``scripts/flat_timing.py`` in function mode, read 60.8 ps of setup and 20.4 ps
+of hold at SS, 8.5 ps of hold at FF, and a skew of ``core_clk`` over every
+register and bank of the chip of 83.8 ps at SS and 51.9 ps at FF. The
+earliest sink is a bank of unit 3, which its unit clocks 20 ps ahead of
+its registers, and the latest a register of unit 0. The units' clock pins
+spread over 18 ps and each unit's sinks over 64 ps, against 25 ps for the
+top's own registers.
+
+The DRC deck ran on 236 of the die's 1,176 windows. The shift and BIST
+modes were not timed flat. The hold margin of 10 ps that repair aims for
+came out at 8.5 ps after extraction. Each unit counts in the power and
+the drop with its own run's 14.39 mW, fed at the middle of its M6 pins.

@@ -64,13 +64,16 @@ set_layout_rc $top_layer
 # ----------------------------------------------------------------------------
 
 # One column against the east margin, unit 0 at the north, pins facing west.
-# The x position stays on the unit's M5 and M6 track steps.
+# The x position stays on the unit's M5 and M6 track steps. The y position
+# stays on the M4 track step (0.048 um), so that the unit's M4 pins lie on
+# the top's tracks. Rows and tracks meet only every 2.16 um, which would
+# not leave the channels their width, so the units are not held to rows.
 set unit_x [expr {floor($unit_x / 0.432) * 0.432}]
-set y_top  [expr {$die_height - $die_margin}]
+set y_top  [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 set unit_rows {}
 foreach name $units {
     set y [expr {$y_top - $unit_height}]
-    set y [expr {floor($y / 0.27 + 1e-9) * 0.27}]
+    set y [expr {floor($y / 0.048 + 1e-9) * 0.048}]
     place_macro -macro_name $name -location [list $unit_x $y] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
     lappend unit_rows $name $y

@@ -43,9 +43,10 @@ set m5_width 0.12
 set m6_width 0.288
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
+set unit_m7_pitch 5.4
+set m8_width 2.0
 set m8_pitch 24.0
-set m9_width 1.6
+set m9_width 2.0
 
 # Vias above M5 get the deck's cut spacing: V6 and V7 cuts of 32 nm need
 # 45 nm between them, and V8 cuts take the pitch that the GDS check passed.
@@ -71,11 +72,21 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 
     -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-    -pitch $m8_pitch -offset [expr {$bump_y0 - $core_y}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x}] -starts_with POWER \
-    -extend_to_boundary
+
+# M8 and M9 bring the current of whole units to the bumps, at 0.4 ohm a
+# square, and 2 um is the widest strap that the rules allow. Each M8 place
+# therefore holds two straps and each bump column three, all under its pads.
+# The grid generator drops a strap that comes within about 2 um of another
+# of its net on these layers, hence the wide steps.
+foreach shift {-3.2 3.2} {
+    add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+        -pitch $m8_pitch -offset [expr {$bump_y0 - $core_y + $shift}] -starts_with POWER
+}
+foreach shift {-6.4 0.0 6.4} {
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+        -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x + $shift}] -starts_with POWER \
+        -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -83,10 +94,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $v7_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# Over each unit the M7 straps land on the unit's M6 supply pins.
+# Over each unit the M7 straps land on the unit's M6 supply pins. No signal
+# crosses the units, so the straps there stand twice as dense as over the
+# spine and tap every M6 pin each 5.4 um.
 define_pdn_grid -name units -macro -cells salu_unit -halo {0 0 0 0}
-add_pdn_stripe -grid units -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid units -layer M7 -width $m7_width -spacing [expr {$unit_m7_pitch / 2 - $m7_width}] \
+    -pitch $unit_m7_pitch -offset [expr {$unit_m7_pitch / 4}]
 add_pdn_connect -grid units -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid units -layers {M7 M8} -cut_pitch $v7_cut_pitch
 
@@ -119,6 +132,63 @@ foreach inst [$block getInsts] {
 if {$open_supply > 0} {
     error "$open_supply supply pins without a net"
 }
+
+# Each M6 supply pin of every unit must take V6 cuts from an M7 strap of
+# its net.
+set v6_centres {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} {
+                continue
+            }
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M6"} {
+                dict lappend v6_centres $net [list [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+                    [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            }
+        }
+    }
+}
+set unit_pins 0
+set bare_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "salu_unit"} {
+        continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach net {VDD VSS} {
+        foreach pin [[[$inst getMaster] findMTerm $net] getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6" || [$box getDX] < [$box getDY]} {
+                    continue
+                }
+                incr unit_pins
+                set x0 [expr {$origin_x + [$box xMin]}]
+                set x1 [expr {$origin_x + [$box xMax]}]
+                set y0 [expr {$origin_y + [$box yMin]}]
+                set y1 [expr {$origin_y + [$box yMax]}]
+                set landed 0
+                foreach centre [dict get $v6_centres $net] {
+                    lassign $centre x y
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        incr landed
+                    }
+                }
+                if {$landed == 0} {
+                    lappend bare_pins "[$inst getName] $net at y [expr {double($y0) / $dbu}]"
+                }
+            }
+        }
+    }
+}
+if {$unit_pins == 0 || [llength $bare_pins] > 0} {
+    error "[llength $bare_pins] of $unit_pins unit supply pins on M6 take no V6 cut: [lrange $bare_pins 0 4]"
+}
+puts "power: all $unit_pins M6 supply pins of the units take V6 cuts from M7"
 
 # The grid is judged from the bumps, which are no pins of the block.
 foreach net {VDD VSS} {
