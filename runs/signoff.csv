@@ -1,4 +1,22 @@
 name,figure,value
+salu,bench_cycles,30407
+salu,bench_decision_latency_cycles,5
+salu,bench_headers_per_cycle,1
+salu,bench_rmw_window_cycles,4
+salu,bench_updates_per_unit_cycle,1
+salu,cell_area_um2,4885.03
+salu,core_area_um2,106362
+salu,die_area_um2,114662
+salu,excepted_endpoints,2952
+salu,exceptions,13
+salu,hold_slack_ns,0.008471
+salu,max_delays_ns,0.9
+salu,period_ns,0.943
+salu,power_mw,134.434
+salu,setup_slack_ns,0.067083
+salu,synth_cells,19232
+salu,timed_endpoints,38288
+salu,wire_length_um,363354
 salu_unit,bench_cycles,30407
 salu_unit,bench_decision_latency_cycles,5
 salu_unit,bench_headers_per_cycle,1
