@@ -135,3 +135,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after placement, and scan_en is low in function"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Power and drop are taken over the workload's steady state, not over its
+# bring-up, BIST and drain, which would dilute the power-virus activity.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"

@@ -1114,11 +1114,14 @@ module salu_tb;
         generator     = 1;
         generate_left = 20000;
         core_cycles(1000);
+        // The steady state's window, over which sign-off takes the power.
         start         = cyc;
         beats_start   = dec_beats;
         updates_start = unit_updates;
+        $display("FIGURE workload_start_ns %0.3f", $realtime);
         core_cycles(16000);
         stop          = cyc;
+        $display("FIGURE workload_end_ns %0.3f", $realtime);
         $display("FIGURE headers_per_cycle %0.4f", real'(dec_beats - beats_start) / real'(stop - start));
         $display("FIGURE updates_per_unit_cycle %0.4f", real'(unit_updates - updates_start) / real'(8 * (stop - start)));
         drain();
