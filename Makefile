@@ -314,6 +314,17 @@ $(T)/final/salu.png: $(T)/final/salu.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEFS=$(U)/views/salu_unit.lef \
 	    LAYOUT_RESOLUTION=0.25 $(VIEWER) scripts/layout_image.tcl
 
+# The top's views for chip integration, one corner a session.
+TV := $(T)/views
+
+$(T)/stamp/views: $(T)/final/salu.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
+
+$(TV)/salu.lef: $(T)/stamp/views
+	$(call pnr_stage,salu,abstract,$(T)/final/salu.odb,FLOW_VIEW_CORNER=slow,abstract_slow)
+	$(call pnr_stage,salu,abstract,$(T)/final/salu.odb,FLOW_VIEW_CORNER=typical FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu,abstract,$(T)/final/salu.odb,FLOW_VIEW_CORNER=fast FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+
 # Sign-off of the top reads the unit's GDS beside its views.
 $(U)/views/salu_unit.gds: $(U)/final/salu_unit.gds
 	cp $< $@
@@ -426,8 +437,8 @@ bist-sim: $(UNIT_FINAL) $(T)/4_place.v
 
 STA     ?= sta
 CHECKS  := $(BUILD)/checks
-SO_UNIT := $(BUILD)/signoff_unit
-SO_TOP  := $(BUILD)/signoff_top
+SO_UNIT := $(BUILD)/signoff/salu_unit
+SO_TOP  := $(BUILD)/signoff/salu
 
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
 	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
@@ -452,3 +463,46 @@ targets:
 	$(PYTHON) scripts/targets.py --unit-def $(U)/final/salu_unit.def --top-def $(T)/final/salu.def \
 	    --unit-lef $(U)/views/salu_unit.lef --unit-signoff $(SO_UNIT)/report.json \
 	    --top-signoff $(SO_TOP)/report.json --flat-timing $(CHECKS)/flat_timing.json --json $(CHECKS)/targets.json
+
+# ----------------------------------------------------------------------------
+# Hand-off and whole sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff signoff
+
+HANDOFF := $(BUILD)/handoff
+
+# The views that chip integration takes, for both levels, with the pin
+# order that the top was built to, and the targets table with the static
+# drop figures from the last 'make signoff'.
+handoff: $(T)/final/salu.gds $(TV)/salu.lef $(U)/final/salu_unit.gds $(U)/views/salu_unit.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/salu $(HANDOFF)/salu_unit $(HANDOFF)/salu/constraints $(HANDOFF)/salu_unit/constraints
+	cp $(T)/final/salu.gds $(T)/final/salu.v $(TV)/salu.lef $(TV)/salu_*.lib $(TV)/salu_*.spef $(HANDOFF)/salu/
+	cp flow/salu/pin_order.txt $(HANDOFF)/salu/
+	cp $(addprefix constraints/salu_,func.sdc shift.sdc bist.sdc clocks.sdc ports.sdc crossings.sdc) \
+	    $(HANDOFF)/salu/constraints/
+	cp $(U)/final/salu_unit.gds $(U)/final/salu_unit.v $(U)/views/salu_unit.lef $(U)/views/salu_unit_*.lib \
+	    $(U)/views/salu_unit_*.spef $(HANDOFF)/salu_unit/
+	cp constraints/salu_unit_*.sdc constraints/salu_clocks.sdc constraints/salu_crossings.sdc $(HANDOFF)/salu_unit/constraints/
+	cp $(CHECKS)/targets.json $(CHECKS)/flat_timing.json $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF)"
+
+# Every level from this checkout to GDS, each level's whole sign-off run and
+# the project's own checks. Every step runs, and the summary names each
+# failure; the failures are the next work.
+signoff:
+	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Static drop map
+# ----------------------------------------------------------------------------
+
+.PHONY: ir-map
+
+IR_RUN ?= $(BUILD)/signoff/salu
+
+# The map is committed beside its generator, so it is written into doc/.
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --unit-lef $(U)/views/salu_unit.lef \
+	    --sources signoff/salu_bumps.toml --png doc/images/salu_ir_pre_eco.png

@@ -256,8 +256,8 @@ def main():
     parser.add_argument("--platform-lefs", nargs="+",
                         default=sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms/asap7/lef/*.lef"))))
-    parser.add_argument("--unit-signoff", default="build/signoff_unit/report.json")
-    parser.add_argument("--top-signoff", default="build/signoff_top/report.json")
+    parser.add_argument("--unit-signoff", default="build/signoff/salu_unit/report.json")
+    parser.add_argument("--top-signoff", default="build/signoff/salu/report.json")
     parser.add_argument("--flat-timing", default="build/checks/flat_timing.json")
     parser.add_argument("--units", type=int, default=8)
     parser.add_argument("--json", default="build/checks/targets.json")
