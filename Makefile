@@ -348,9 +348,9 @@ pictures: $(U)/4_place.def $(T)/4_place.def
 	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.25 $(VIEWER) scripts/layout_image.tcl
 
 # The README's picture, committed with this target as its generator.
-readme-picture: $(T)/4_place.def
+readme-picture: $(T)/final/salu.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(T)/4_place.def LAYOUT_PNG=doc/images/salu_layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(T)/final/salu.def LAYOUT_PNG=doc/images/salu_layout.png \
 	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.7 $(VIEWER) scripts/layout_image.tcl
 
 clean-unit:
@@ -385,6 +385,7 @@ CELL_MODELS := $(SIM_DIR)/cells/files.f
 MACRO_MODEL := macros/fakeregfile_128x64.v
 TOP_RTL     := $(filter-out rtl/salu_unit%.v rtl/salu_bank.v,$(RTL_FILES))
 UNIT_FINAL  := $(U)/final/salu_unit.v
+TOP_FINAL   := $(T)/final/salu.v
 
 $(U)/4_place.v: $(U)/4_place.odb ;
 $(UNIT_FINAL): $(U)/final/salu_unit.odb ;
@@ -397,37 +398,37 @@ cell_models = $(PYTHON) scripts/cell_models.py --platform-models $(PLATFORM)/ver
 sim_sources = $(foreach file,$(1),--source $(file))
 
 # Both levels' chains flushed, the unit's placed and final netlists and the
-# placed top with the final unit inside.
-scan-sim: $(U)/4_place.v $(UNIT_FINAL) $(T)/4_place.v
+# final top with the final unit inside.
+scan-sim: $(U)/4_place.v $(UNIT_FINAL) $(TOP_FINAL)
 	$(call cell_models,$^)
 	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(U)/4_place.v --unit-chains $(U)/scan/chains.json \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_place
 	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(UNIT_FINAL) --unit-chains $(U)/scan/chains.json \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_final
-	$(PYTHON) scripts/scan_sim.py --level top --netlist $(UNIT_FINAL) --netlist $(T)/4_place.v \
+	$(PYTHON) scripts/scan_sim.py --level top --netlist $(UNIT_FINAL) --netlist $(TOP_FINAL) \
 	    --unit-chains $(U)/scan/chains.json --top-chains $(T)/scan/chains.json \
-	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_top_place
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_top_final
 
-# Four states from X: RTL and placed netlist of the unit, then of the top.
-reset-sim: $(U)/4_place.v $(T)/4_place.v
+# Four states from X: RTL and final netlist of the unit, then of the top.
+reset-sim: $(UNIT_FINAL) $(TOP_FINAL)
 	$(call cell_models,$^)
 	$(PYTHON) scripts/reset_sim.py --level unit $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_rtl
-	$(PYTHON) scripts/reset_sim.py --level unit --netlist --source $(U)/4_place.v --cells $(CELL_MODELS) \
-	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_place
+	$(PYTHON) scripts/reset_sim.py --level unit --netlist --source $(UNIT_FINAL) --cells $(CELL_MODELS) \
+	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_final
 	$(PYTHON) scripts/reset_sim.py --level top $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_rtl
-	$(PYTHON) scripts/reset_sim.py --level top --netlist --source $(U)/4_place.v --source $(T)/4_place.v \
-	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_place
+	$(PYTHON) scripts/reset_sim.py --level top --netlist --source $(UNIT_FINAL) --source $(TOP_FINAL) \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_final
 
 # BIST of every unit over the ring, with the final unit netlist in the top's
-# RTL and then in the placed top.
-bist-sim: $(UNIT_FINAL) $(T)/4_place.v
+# RTL and then in the final top.
+bist-sim: $(UNIT_FINAL) $(TOP_FINAL)
 	$(call cell_models,$^)
 	$(PYTHON) scripts/bist_sim.py $(call sim_sources,$(TOP_RTL) $(UNIT_FINAL)) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_final
-	$(PYTHON) scripts/bist_sim.py --top-netlist $(call sim_sources,$(UNIT_FINAL) $(T)/4_place.v) \
-	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_top_place
+	$(PYTHON) scripts/bist_sim.py --top-netlist $(call sim_sources,$(UNIT_FINAL) $(TOP_FINAL)) \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/bist_top_final
 
 # ----------------------------------------------------------------------------
 # Target checks
