@@ -197,7 +197,10 @@ against 3%.
 ======
 
 The planned sizes were 24,000 cells a unit and 17,000 in the top's own
-logic. A count of the unit's logic gives far fewer, and the first synthesis
-sets the figure. ``NUM_UNITS`` stays 8 whatever the count, since it is the
-largest accepted and nothing is added to reach a size. The measured counts
-are recorded in *Labuan-SALU runs*.
+logic. The first synthesis counted 5,615 cells in a unit and 19,224 in the
+top's own logic, 64,144 in all with eight units, against the requirements'
+estimate of about 210,000. ``NUM_UNITS`` stays 8, the largest count
+accepted, and nothing is added to reach a size. The planned size is the
+measured one, recorded in *Labuan-SALU runs*. With taps, buffers and the
+clock trees the routed design holds 95,089 cells, taps, fill and decaps
+aside.
