@@ -286,3 +286,58 @@ commit with the changes that its record describes.
      - 0
      - 3,308
      - *Unit sign-off*
+   * - so-t1
+     - 51c8840
+     - salu
+     - sign-off of route-7, PASS
+     - +67.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 114,662 die
+     - *Top sign-off*
+   * - so-u4
+     - b73fe93
+     - salu_unit
+     - power and drop over the steady state
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Top static drop before the ECO*
+   * - so-t2
+     - b73fe93
+     - salu
+     - power and drop over the steady state, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Top static drop before the ECO*
+   * - so-u5
+     - 87b4a45
+     - salu_unit
+     - sign-off of route-3, steady-state power, PASS
+     - +52.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,308
+     - *Top static drop before the ECO*
+   * - so-t3
+     - 87b4a45
+     - salu
+     - power and drop over the steady state
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Top static drop before the ECO*

@@ -63,3 +63,8 @@ derate, and its power on the specification's 1.2 mW a macro, so the timing
 and power figures that involve the banks are estimates. The DRC deck ran on
 36 of the die's 75 windows of 10 um, as the command does for a die of this
 size.
+
+A later whole run, so-u5 on commit 87b4a45, took power over the workload's
+steady state instead of the whole run and again gave ``SIGNOFF PASS``
+(27 checks passed), with 16.52 mW and a drop of 0.214% on VDD and 0.220%
+on VSS. It is the run that the top's power and ``levels`` check rest on.

@@ -4,6 +4,8 @@ salu,bench_decision_latency_cycles,5
 salu,bench_headers_per_cycle,1
 salu,bench_rmw_window_cycles,4
 salu,bench_updates_per_unit_cycle,1
+salu,bench_workload_end_ns,25810.9
+salu,bench_workload_start_ns,10722.9
 salu,cell_area_um2,4885.03
 salu,core_area_um2,106362
 salu,die_area_um2,114662
@@ -12,7 +14,7 @@ salu,exceptions,13
 salu,hold_slack_ns,0.008471
 salu,max_delays_ns,0.9
 salu,period_ns,0.943
-salu,power_mw,134.434
+salu,power_mw,159.752
 salu,setup_slack_ns,0.067083
 salu,synth_cells,19232
 salu,timed_endpoints,38288
@@ -22,6 +24,8 @@ salu_unit,bench_decision_latency_cycles,5
 salu_unit,bench_headers_per_cycle,1
 salu_unit,bench_rmw_window_cycles,4
 salu_unit,bench_updates_per_unit_cycle,1
+salu_unit,bench_workload_end_ns,25810.9
+salu_unit,bench_workload_start_ns,10722.9
 salu_unit,cell_area_um2,1016.75
 salu_unit,core_area_um2,6139.93
 salu_unit,die_area_um2,6139.93
@@ -30,7 +34,7 @@ salu_unit,exceptions,11
 salu_unit,hold_slack_ns,0.010461
 salu_unit,max_delays_ns,0.9
 salu_unit,period_ns,0.943
-salu_unit,power_mw,14.3866
+salu_unit,power_mw,16.5167
 salu_unit,setup_slack_ns,0.052926
 salu_unit,synth_cells,5615
 salu_unit,timed_endpoints,8642
