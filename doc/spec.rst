@@ -286,3 +286,53 @@ aside. The clean build c1 synthesizes the top's own logic to 19,232 cells,
 eight more than synth-2 on the same RTL, so the design holds 64,152 cells
 at synthesis there. *Cells by function* places every cell of both levels'
 netlists in a function of the RTL.
+
+9 Compact outline (release 1.1)
+===============================
+
+Release 1.0's outline is set by the unit's height, not by its area: 160
+rows left a spine of 122 um at about a tenth of the cells' density. The
+derivative keeps the frozen RTL, the constraints, the ports, the pin order
+and each pin's edge, ``NUM_UNITS`` = 8 with 64 register files, one column
+of units east of the spine with unit 0 at the north, the layers, the IR
+split and every target of sections 1 to 8. It changes only the outline and
+what follows from it. The make variable ``OUTLINE`` chooses it
+(``compact``; release 1.0's is ``base``), and the sign-off configurations
+take the same name as their variant.
+
+9.1 Targets of the compact outline
+----------------------------------
+
+Set before its first layout. Every die size is quoted after the flow's
+rounding (the width in whole 2.16 um steps, the height 1.5 times the width).
+
+=====================================  ==========================================
+Item                                   Target
+=====================================  ==========================================
+top die area                           at most 91,700 um2, 20% below release 1.0's
+                                       114,662 um2; then as far below as the bank
+                                       geometry and every target allow, with the
+                                       floor and its cause stated in *Labuan-SALU
+                                       floorplan*
+top aspect                             west edge 1.5 times the north edge
+                                       (locked goal 1.499 to 1.501)
+unit die area                          at most 6,140 um2 (locked goal), sized at
+                                       54% utilization
+channels between units                 at most 12 um (8 um kept)
+spine                                  at least the width that its vertical nets
+                                       need
+pins                                   order and edge of every pin unchanged
+banks                                  every bank pin on an M4 track
+IR before the ECO                      the top's 1.8% share on both nets where
+                                       the grid can meet it; a miss is listed
+                                       with its figure as the ECO's reason
+IR after the ECO                       targets set from the compact pre-ECO run
+                                       in section 9.2 before the ECO runs
+timing, power, skew, test              unchanged from sections 1 to 8 and the
+                                       locked limits
+=====================================  ==========================================
+
+At 136 unit rows (36.72 um, a multiple of 8 rows, so that a bank row flush
+with the north edge has its pins on M4 tracks) the derivation gives a die
+of 241.92 x 362.88 um (87,788 um2); at 140 rows it rounds to 248.40 x
+372.60 um (92,554 um2), which misses the target.
