@@ -3,7 +3,21 @@
 # ============================================================================
 
 THREADS := 4
-BUILD   := build
+
+# The outline: base (release 1.0) or compact (release 1.1). Each outline
+# builds in a folder of its own, and the sign-off configurations take it as
+# their variant, so that runs and records keep the two apart.
+OUTLINES := base compact
+OUTLINE  ?= base
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is one of: $(OUTLINES))
+endif
+# The compact unit's other bank arrangement, built apart for comparison at
+# global route: UNIT_BANKS=rotated.
+UNIT_BANKS ?= row
+BUILD   := build/$(OUTLINE)$(if $(filter-out row,$(UNIT_BANKS)),-$(UNIT_BANKS))
+RUNS    := build/signoff
+VARIANT := -D variant=$(OUTLINE)
 PYTHON  ?= python3
 KLAYOUT ?= klayout
 
@@ -12,6 +26,8 @@ include model/model.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_ROOT    := $(CURDIR)
+export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_UNIT_BANKS := $(UNIT_BANKS)
 
 .DELETE_ON_ERROR:
 .PHONY: all unit unit-clock unit-route top top-clock top-route bumps unit-early top-early ci-flow check-floorplan \
@@ -63,7 +79,7 @@ export FLOW_MACRO_LIB  := $(MACRO_LIB)
 export FLOW_DONT_USE   := $(DONT_USE)
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
-PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE)
+PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(OUTLINE) $(UNIT_BANKS) $(CELL_LIBS) $(DONT_USE)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -182,14 +198,26 @@ $(U)/final/salu_unit.gds: $(U)/final/salu_unit.def $(U)/final/klayout.lyt
 $(U)/final/salu_unit.png: $(U)/final/salu_unit.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.1 $(VIEWER) scripts/layout_image.tcl
 
-$(U)/stamp/views: $(U)/final/salu_unit.odb FORCE
+# Release 1.0's unit views take the router's extraction, and its top's
+# layout reads them as they are. The compact outline's take the extraction
+# of the unit's own sign-off run, which therefore comes before the views and
+# the top: make unit-final, the unit's sign-off run, then make unit-views.
+UNIT_VIEW_SPEF_base    :=
+UNIT_VIEW_SPEF_compact := $(RUNS)/salu_unit-$(OUTLINE)/parasitics/SS.spef
+UNIT_VIEW_SPEF         := $(UNIT_VIEW_SPEF_$(OUTLINE))
+
+.PHONY: unit-final unit-views
+unit-final: $(U)/final/salu_unit.def $(U)/final/salu_unit.gds $(U)/final/salu_unit.png
+unit-views: $(U)/views/salu_unit.lef $(U)/views/salu_unit.gds
+
+$(U)/stamp/views: $(U)/final/salu_unit.odb $(UNIT_VIEW_SPEF) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
 
 # One session a corner, so that each view holds its own corner's delays.
 $(U)/views/salu_unit.lef: $(U)/stamp/views
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow,abstract_slow)
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF),abstract_slow)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
 
 # Every stage writes its DEF beside its database.
 $(U)/%.def: $(U)/%.odb ;
@@ -197,8 +225,20 @@ $(U)/%.def: $(U)/%.odb ;
 unit-counts: $(U)/1_synth.v
 	@$(PYTHON) scripts/count_cells.py $(U)/1_synth.v --json $(U)/reports/synth_cells.json
 
+# The eastmost bank's read path and input hold at global route, for the
+# comparison of bank arrangements (run for UNIT_BANKS=row and rotated).
+.PHONY: unit-bank-paths
+unit-bank-paths: $(U)/6_1_global_route.odb
+	@mkdir -p $(U)/logs
+	FLOW_DESIGN=salu_unit FLOW_INPUT=$(U)/6_1_global_route.odb FLOW_OUTPUT=$(U)/reports/bank_paths.txt \
+	FLOW_BUILD=$(U) FLOW_SDC=$(SDC_salu_unit) FLOW_FAST_LIBS="$(FAST_LIBS)" \
+	$(PNR) flow/salu_unit/bank_paths.tcl > $(U)/logs/bank_paths.log 2>&1 || { tail -30 $(U)/logs/bank_paths.log; exit 1; }
+	@cat $(U)/reports/bank_paths.txt
+
+$(U)/6_1_global_route.odb: ;
+
 unit-early: $(U)/4_place.def
-	signoff run $(SIGNOFF_UNIT) --early $(U)/4_place.def
+	signoff run $(SIGNOFF_UNIT) $(VARIANT) --early $(U)/4_place.def
 
 check-floorplan: $(U)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(U)/4_place.def --settings $(U)/floorplan.json \
@@ -227,9 +267,12 @@ UNIT_VIEWS := $(U)/views/salu_unit.lef $(U)/views/salu_unit_slow.lib
 
 top: $(T)/4_place.def $(T)/bumps.toml top-counts
 
-# The committed copy of the feed points is held to the built one by sign-off.
+# The committed copy of each outline's feed points is held to the built one
+# by sign-off.
+BUMPS := signoff/salu_bumps_$(OUTLINE).toml
+
 bumps: $(T)/bumps.toml
-	cp $(T)/bumps.toml signoff/salu_bumps.toml
+	cp $(T)/bumps.toml $(BUMPS)
 
 $(T)/stamp/synth: $(MACRO_LIB) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
@@ -319,7 +362,7 @@ TV := $(T)/views
 
 # The views read the extraction of the top's own sign-off run, so they
 # follow that run.
-TOP_VIEW_SPEF := $(BUILD)/signoff/salu/parasitics/SS.spef
+TOP_VIEW_SPEF := $(RUNS)/salu-$(OUTLINE)/parasitics/SS.spef
 
 $(T)/stamp/views: $(T)/final/salu.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
@@ -343,7 +386,7 @@ top-counts: $(T)/1_synth.v
 	@$(PYTHON) scripts/count_cells.py $(T)/1_synth.v --json $(T)/reports/synth_cells.json
 
 top-early: $(T)/4_place.def
-	signoff run $(SIGNOFF_TOP) --early $(T)/4_place.def -D unit_views=$(U)/views
+	signoff run $(SIGNOFF_TOP) $(VARIANT) --early $(T)/4_place.def -D unit_views=$(U)/views
 
 pictures: $(U)/4_place.def $(T)/4_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(U)/4_place.def LAYOUT_PNG=$(U)/4_place.png \
@@ -375,8 +418,13 @@ FORCE:
 # Supply straps and vias on the routed top, which stays as the flow built it.
 # The result has its own folder, views and sign-off configuration. The views
 # follow the ECO's sign-off run, whose extraction they read.
+# Each outline has its own ECO script: release 1.0's stays as it was signed
+# off, and the compact outline's finds its places by query.
 EC := $(BUILD)/salu_eco
-ECO_SCRIPTS := eco/ir_eco.tcl eco/straps.tcl
+ECO_SCRIPT_base    := eco/ir_eco.tcl
+ECO_SCRIPT_compact := eco/ir_eco_compact.tcl
+ECO_SCRIPT  := $(ECO_SCRIPT_$(OUTLINE))
+ECO_SCRIPTS := $(ECO_SCRIPT) eco/straps.tcl
 
 .PHONY: eco eco-views
 
@@ -390,7 +438,7 @@ $(EC)/stamp/eco: $(T)/final/salu.odb FORCE
 $(EC)/final/salu.odb: $(EC)/stamp/eco
 	@mkdir -p $(@D) $(EC)/logs; echo "== salu eco"; start=$$(date +%s); \
 	FLOW_DESIGN=salu FLOW_INPUT=$(T)/final/salu.odb FLOW_OUTPUT=$@ FLOW_BUILD=$(EC) FLOW_SDC=$(SDC_salu) \
-	$(PNR) eco/ir_eco.tcl > $(EC)/logs/eco.log 2>&1 || { tail -30 $(EC)/logs/eco.log; exit 1; }; \
+	$(PNR) $(ECO_SCRIPT) > $(EC)/logs/eco.log 2>&1 || { tail -30 $(EC)/logs/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(EC)/logs/times.txt
 
 $(EC)/final/salu.def $(EC)/final/salu.v: $(EC)/final/salu.odb ;
@@ -410,16 +458,19 @@ $(EC)/final/salu.png: $(EC)/final/salu.def
 
 # The ECO's targets against the whole run before it: each net's worst drop
 # a quarter lower, and no longer in a hot spot of that run's map.
-SO_ECO := $(BUILD)/signoff/salu-eco
-ECO_HOT_SPOTS := VDD:128.304:211.632:270.432:254.832 VDD:128.304:109.200:270.432:152.400 \
+SO_ECO := $(RUNS)/salu-eco-$(OUTLINE)
+ECO_HOT_SPOTS_base := VDD:128.304:211.632:270.432:254.832 VDD:128.304:109.200:270.432:152.400 \
                  VDD:128.304:57.984:270.432:101.184 VSS:95.000:160.416:128.304:254.832
+# The compact outline's hot spots, from its own run before the ECO.
+ECO_HOT_SPOTS_compact :=
+ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
 
 .PHONY: eco-targets
 eco-targets:
 	$(PYTHON) scripts/eco_targets.py --before $(SO_TOP)/report.json --after $(SO_ECO)/report.json \
 	    $(foreach spot,$(ECO_HOT_SPOTS),--hot-spot $(spot))
 
-ECO_VIEW_SPEF := $(BUILD)/signoff/salu-eco/parasitics/SS.spef
+ECO_VIEW_SPEF := $(SO_ECO)/parasitics/SS.spef
 
 $(EC)/stamp/views: $(EC)/final/salu.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
@@ -506,8 +557,8 @@ bist-sim: $(UNIT_FINAL) $(TOP_FINAL)
 
 STA     ?= sta
 CHECKS  := $(BUILD)/checks
-SO_UNIT := $(BUILD)/signoff/salu_unit
-SO_TOP  := $(BUILD)/signoff/salu
+SO_UNIT := $(RUNS)/salu_unit-$(OUTLINE)
+SO_TOP  := $(RUNS)/salu-$(OUTLINE)
 
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
 	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
@@ -557,7 +608,7 @@ FAULTS ?= $(BUILD)/faults
 # Every project check once on a bad input made from the built results. It
 # reads the build and writes only into $(FAULTS).
 check-faults:
-	bash scripts/check_faults.sh $(BUILD) $(FAULTS)
+	OUTLINE=$(OUTLINE) bash scripts/check_faults.sh $(BUILD) $(FAULTS)
 
 # ----------------------------------------------------------------------------
 # Mutant proofs
@@ -674,7 +725,7 @@ handoff:
 # the project's own checks. Every step runs, and the summary names each
 # failure; the failures are the next work.
 signoff:
-	bash scripts/signoff.sh
+	OUTLINE=$(OUTLINE) bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Static drop map
@@ -682,7 +733,7 @@ signoff:
 
 .PHONY: ir-map
 
-IR_RUN ?= $(BUILD)/signoff/salu
+IR_RUN ?= $(RUNS)/salu-$(OUTLINE)
 IR_PNG ?= doc/images/salu_ir_pre_eco.png
 IR_SCALE_MV ?= 10
 
@@ -690,4 +741,23 @@ IR_SCALE_MV ?= 10
 # After the ECO: make ir-map IR_RUN=build/signoff/salu-eco IR_PNG=doc/images/salu_ir_post_eco.png
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --unit-lef $(U)/views/salu_unit.lef \
-	    --sources signoff/salu_bumps.toml --png $(IR_PNG) --scale-mv $(IR_SCALE_MV)
+	    --sources $(BUMPS) --png $(IR_PNG) --scale-mv $(IR_SCALE_MV)
+
+# ----------------------------------------------------------------------------
+# Release 1.0's layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: release-1.0-layouts compare-release-1.0
+
+RELEASE_1_0_DIGESTS := runs/release_1.0_layouts.sha256
+
+# Builds release 1.0's three final layouts (unit, top, top after its ECO)
+# from this checkout with the base outline and compares them with the
+# release's digests: DEFs byte for byte, GDS with the writer's dates zeroed.
+release-1.0-layouts:
+	$(MAKE) --no-print-directory OUTLINE=base UNIT_BANKS=row unit-route top-route eco
+	$(MAKE) --no-print-directory OUTLINE=base UNIT_BANKS=row compare-release-1.0
+
+# The comparison alone, on what is built.
+compare-release-1.0:
+	$(PYTHON) scripts/compare_layouts.py --build build/base --digests $(RELEASE_1_0_DIGESTS)

@@ -2,12 +2,14 @@
 # ============================================================================
 # check_faults.sh  --  the project's checks run on bad inputs
 # ============================================================================
-# check_faults.sh [BUILD] [WORK]
+# check_faults.sh [BUILD] [WORK]   (OUTLINE=base or compact chooses the runs)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-build=${1:-build}
+outline=${OUTLINE:-base}
+build=${1:-build/$outline}
 work=${2:-$build/faults}
+runs=build/signoff
 mkdir -p "$work"
 export PYTHONDONTWRITEBYTECODE=1
 
@@ -139,16 +141,16 @@ expect chains-swapped "FAIL  chain 3 links" \
 # Unit 3 moved 5 um south widens the channel north of it to 13 um.
 perl -pe 's/(g_unit\\\[3\\\]\.u_unit salu_unit \+ FIXED \( \d+ )(\d+)/$1.($2 - 5000)/e' \
     "$build/salu/final/salu.def" > "$work/unit-moved.def"
-sed '/"name": "drop\/VDD"/,/"text"/ s/"[0-9.]* % (at most/"2.6 % (at most/' "$build/signoff/salu/report.json" \
+sed '/"name": "drop\/VDD"/,/"text"/ s/"[0-9.]* % (at most/"2.6 % (at most/' "$runs/salu-$outline/report.json" \
     > "$work/report-drop.json"
 
 targets() {
     python3 scripts/targets.py --unit-def "$build/salu_unit/final/salu_unit.def" \
-        --unit-lef "$build/salu_unit/views/salu_unit.lef" --unit-signoff "$build/signoff/salu_unit/report.json" \
+        --unit-lef "$build/salu_unit/views/salu_unit.lef" --unit-signoff "$runs/salu_unit-$outline/report.json" \
         --flat-timing "$build/checks/flat_timing.json" "$@"
 }
 expect targets-channel "channel between units, widest .*MISSED" \
-    targets --top-def "$work/unit-moved.def" --top-signoff "$build/signoff/salu/report.json" \
+    targets --top-def "$work/unit-moved.def" --top-signoff "$runs/salu-$outline/report.json" \
     --json "$work/targets-channel.json"
 expect targets-drop "static IR drop .*VDD .*MISSED" \
     targets --top-def "$build/salu/final/salu.def" --top-signoff "$work/report-drop.json" \
@@ -162,9 +164,9 @@ expect targets-drop "static IR drop .*VDD .*MISSED" \
 # which moves that unit's whole tree later. Make's own recipe runs, one
 # thread a session.
 mkdir -p "$work/flat-top/parasitics"
-ln -sfn "$(realpath "$build/signoff/salu/layout")" "$work/flat-top/layout"
+ln -sfn "$(realpath "$runs/salu-$outline/layout")" "$work/flat-top/layout"
 for corner in SS FF; do
-    python3 - "$work/flat-top/layout/final.v" "$build/signoff/salu/parasitics/$corner.spef" \
+    python3 - "$work/flat-top/layout/final.v" "$runs/salu-$outline/parasitics/$corner.spef" \
         "$work/flat-top/parasitics/$corner.spef" <<'EOF'
 import re, sys
 netlist, source, out = sys.argv[1:]
@@ -180,7 +182,7 @@ open(out, "w").write(text[:start] + " ".join(words) + " " + text[end:])
 EOF
 done
 expect flat-timing "^miss: .*core_clk skew" \
-    "${MAKE:-make}" --no-print-directory flat-timing BUILD="$build" SO_TOP="$work/flat-top" CHECKS="$work/flat" THREADS=1
+    "${MAKE:-make}" --no-print-directory flat-timing OUTLINE="$outline" BUILD="$build" SO_TOP="$work/flat-top" CHECKS="$work/flat" THREADS=1
 
 echo "$caught bad inputs caught, $missed passed or failed for another reason"
 [ "$missed" -eq 0 ]

@@ -39,13 +39,17 @@ signoff_step lock            lock
 signoff_step unit-function   run signoff/salu_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_unit
 signoff_step top-function    run signoff/salu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
-# Unit through placement, its checks and equivalence
-step unit-flow make ci-flow
+# The unit of each outline through placement, its checks and equivalence
+step unit-flow-base    make ci-flow OUTLINE=base
+step unit-flow-compact make ci-flow OUTLINE=compact
 
 # Constraints and taps before routing
-signoff_step unit-early run signoff/salu_unit.toml --early build/salu_unit/4_place.def --out build/ci/early_unit
-step top-synth make build/salu/1_synth.v
-signoff_step top-early run signoff/salu.toml --early build/salu/1_synth.v --out build/ci/early_top
+signoff_step unit-early-base run signoff/salu_unit.toml -D variant=base \
+    --early build/base/salu_unit/4_place.def --out build/ci/early_unit_base
+signoff_step unit-early-compact run signoff/salu_unit.toml -D variant=compact \
+    --early build/compact/salu_unit/4_place.def --out build/ci/early_unit_compact
+step top-synth make build/base/salu/1_synth.v OUTLINE=base
+signoff_step top-early run signoff/salu.toml -D variant=base --early build/base/salu/1_synth.v --out build/ci/early_top
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -5,7 +5,12 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-log_dir=build/signoff/steps
+
+# The outline (OUTLINE=base or compact) goes to make and, as the variant, to
+# each sign-off run.
+export OUTLINE=${OUTLINE:-base}
+variant=(-D "variant=$OUTLINE")
+log_dir=build/signoff/steps-$OUTLINE
 mkdir -p "$log_dir"
 results=$log_dir/results.txt
 : > "$results"
@@ -31,20 +36,19 @@ step() {
     tail -1 "$log_dir/$name.log"
 }
 
-# Unit to GDS and its views
-step unit-layout make unit-route
+# The unit to GDS and its whole run. The compact outline's unit views read
+# that run's extraction, so the views and the top follow it.
+step unit-layout make unit-final
+step unit-signoff signoff run signoff/salu_unit.toml "${variant[@]}" -j 6 "${release[@]}"
+step unit-views make unit-views
 
-# The unit's whole run beside the top's layout and its ECO
-step unit-signoff signoff run signoff/salu_unit.toml -j 6 "${release[@]}" &
-{
-    step top-layout make top-route bumps
-    step eco-layout make eco
-} &
-wait
+# The top and its ECO to GDS
+step top-layout make top-route bumps
+step eco-layout make eco
 
 # The top before and after its ECO, side by side
-step top-signoff signoff run signoff/salu.toml -j 6 &
-step eco-signoff signoff run signoff/salu_ir_eco.toml -j 6 "${release[@]}" &
+step top-signoff signoff run signoff/salu.toml "${variant[@]}" -j 6 &
+step eco-signoff signoff run signoff/salu_ir_eco.toml "${variant[@]}" -j 6 "${release[@]}" &
 wait
 
 # The top's views read its sign-off extraction

@@ -3,12 +3,18 @@
 # ==============================================================================
 
 include = "signoff/salu_unit.limits.toml"
+name    = "salu_unit-$variant"
 design  = "designs/salu_unit.json"
 
+# The outline: base (release 1.0) or compact (release 1.1), as the make
+# variable OUTLINE chooses: signoff run ... -D variant=compact
+[vars]
+variant = "base"
+
 [files]
-synth = "build/salu_unit/synth/salu_unit.v"
-def   = "build/salu_unit/final/salu_unit.def"
-gds   = "build/salu_unit/final/salu_unit.gds"
+synth = "build/$variant/salu_unit/synth/salu_unit.v"
+def   = "build/$variant/salu_unit/final/salu_unit.def"
+gds   = "build/$variant/salu_unit/final/salu_unit.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -93,7 +99,7 @@ load_ff = 5.0
 [[macro]]
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib   = "build/macros/fakeregfile_128x64.lib"
+lib   = "build/$variant/macros/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
