@@ -10,6 +10,7 @@ Exit 0 when every rule holds, 1 when one fails, 2 when an input can't be read.
 import argparse
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -19,6 +20,14 @@ CHANNEL_MAX_UM = 12.0
 UTIL_TOLERANCE = 0.005
 PLAN_TOLERANCE = 0.01
 KEEPOUT_SLACK_UM = 0.001
+ROW_UM = 0.27
+M4_PITCH_UM = 0.048
+M4_OFFSET_UM = 0.012
+TOP_STEP_UM = 2.16
+# Each outline's top die target after the flow's rounding, in um2: release
+# 1.0's locked goal and the compact outline's specification target.
+TOP_DIE_TARGET_UM2 = {"base": 114662.0, "compact": 91700.0}
+UNIT_DIE_GOAL_UM2 = 6140.0
 
 
 def read_lef_sizes():
@@ -33,6 +42,24 @@ def read_lef_sizes():
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(master):
+    """Signal pin rectangles of a macro master, from the platform's LEFs."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    pins = {}
+    for path in sorted(glob.glob(os.path.join(platform, "*.lef"))):
+        text = open(path).read()
+        body = re.search(rf"^MACRO {re.escape(master)}\n(.*?)^END {re.escape(master)}", text, re.S | re.M)
+        if not body:
+            continue
+        for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body.group(1), re.S | re.M):
+            if "USE SIGNAL" not in pin:
+                continue
+            pins[name] = [(layer, *map(float, rect)) for layer, rects in
+                          re.findall(r"LAYER (\S+) ;\n((?:\s*RECT [^;]*;\n)+)", pin)
+                          for rect in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+)", rects)]
+    return pins
 
 
 def section(text, name):
@@ -103,9 +130,29 @@ def check(layout, settings, chains, sizes, check):
     # outline as derived
     check.rule("outline", abs(width - settings["unit_width_um"]) < 1e-3 and abs(height - settings["unit_height_um"]) < 1e-3,
                f"die {width:.3f} x {height:.3f} um, settings {settings['unit_width_um']:.3f} x {settings['unit_height_um']:.3f} um")
-    rows = round(height / 0.27)
-    check.rule("rows", rows == settings["rows"] and rows >= 160 and abs(rows * 0.27 - height) < 1e-6,
-               f"{rows} rows of 0.27 um, at least 160")
+    rows = round(height / ROW_UM)
+    outline = settings.get("outline", "base")
+    mw, mh = sizes[settings["macro_master"]]
+    if outline == "base":
+        check.rule("rows", rows == settings["rows"] and rows >= 160 and abs(rows * ROW_UM - height) < 1e-6,
+                   f"{rows} rows of 0.27 um, at least 160")
+    else:
+        least = mh + settings["keepout_um"] + ROW_UM
+        check.rule("rows", rows == settings["rows"] and rows % 8 == 0 and rows * ROW_UM >= least
+                   and abs(rows * ROW_UM - height) < 1e-6,
+                   f"{rows} rows of 0.27 um, a multiple of 8 holding {least:.2f} um of bank, keep-out and a row")
+    check.rule("unit die", width * height <= UNIT_DIE_GOAL_UM2,
+               f"{width * height:.1f} um2, at most {UNIT_DIE_GOAL_UM2:,.0f} um2")
+
+    # the top's die after the flow's rounding: the width in whole 2.16 um
+    # steps and the height 1.5 times it, against the outline's target
+    top_height = settings["num_units"] * height + settings["unit_channel_um"] * (settings["num_units"] - 1) \
+        + 2 * settings["die_margin_um"]
+    top_width = math.ceil(top_height / 1.5 / TOP_STEP_UM - 1e-9) * TOP_STEP_UM
+    top_area = top_width * 1.5 * top_width
+    check.rule("top die after rounding", top_area <= TOP_DIE_TARGET_UM2[outline],
+               f"{top_width:.2f} x {1.5 * top_width:.2f} um = {top_area:,.0f} um2, "
+               f"at most {TOP_DIE_TARGET_UM2[outline]:,.0f} um2 ({outline})")
 
     # utilization: the derivation aims at the target with its growth, and the
     # placed cells leave that growth free
@@ -127,7 +174,6 @@ def check(layout, settings, chains, sizes, check):
     # macros: one row against the north edge, mirrored pairs around pin channels
     macros = sorted(((n, c) for n, c in components.items() if c["master"] == settings["macro_master"]),
                     key=lambda item: item[1]["x"] if item[1]["x"] is not None else -1)
-    mw, mh = sizes[settings["macro_master"]]
     check.rule("macro count", len(macros) == len(settings["macros"]) == 8, f"{len(macros)} macros, 8 expected")
     for name, c in macros:
         check.rule(f"macro {unescape(name)} fixed", c["status"] in ("FIXED", "FIRM", "COVER"), c["status"])
@@ -143,6 +189,25 @@ def check(layout, settings, chains, sizes, check):
         if index + 2 < len(macros):
             gap = macros[index + 2][1]["x"] - (east["x"] + mw)
             check.rule(f"pair {index // 2} back to back", abs(gap) < 1e-3, f"gap {gap:.3f} um to the next pair")
+
+    # bank pins on M4 tracks: each M4 pin's centre line on a track
+    pins = read_lef_pins(settings["macro_master"])
+    off_track = []
+    for name, c in macros:
+        if c["orient"] not in ("N", "FN"):
+            off_track.append(f"{unescape(name)} {c['orient']}")
+            continue
+        for pin, rects in pins.items():
+            for layer, x0, y0, x1, y1 in rects:
+                if layer != "M4":
+                    continue
+                y = c["y"] + (y0 + y1) / 2
+                steps = (y - M4_OFFSET_UM) / M4_PITCH_UM
+                if abs(steps - round(steps)) > 1e-3:
+                    off_track.append(f"{unescape(name)}/{pin} at y {y:.4f}")
+    count = sum(1 for rects in pins.values() for r in rects if r[0] == "M4") * len(macros)
+    check.rule("bank pins on M4 tracks", pins and not off_track,
+               f"{len(off_track)} of {count} bank pins off the M4 tracks {off_track[:3]}")
 
     # keep-outs: no cell but taps within the keep-out of a macro
     keepout = settings["keepout_um"]

@@ -25,6 +25,24 @@ set pad_size   16.0
 set columns    [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
 set bump_rows  [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
 set bump_x0    [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+
+# The net of the first column from the west, and where the columns stand.
+# Release 1.0's die holds six columns, three of each net, centred. The
+# compact die holds five, so one net has three; the choice and the columns'
+# shift east of centre come from the compact outline's first drop map.
+set first_net  VDD
+set bump_shift 0.0
+if {$::env(FLOW_OUTLINE) eq "compact"} {
+    set first_net  VDD
+    set bump_shift 0.0
+}
+if {$bump_shift != 0.0} {
+    set bump_x0 [expr {$bump_x0 + $bump_shift}]
+}
+if {$bump_x0 < $pad_size / 2 || $bump_x0 + ($columns - 1) * $bump_pitch > $die_width - $pad_size / 2} {
+    error "bump columns run within half a pad of the die's edge"
+}
+set first_kind [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 set bump_y0    [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
 # ----------------------------------------------------------------------------
@@ -80,11 +98,11 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 
 # of its net on these layers, hence the wide steps.
 foreach shift {-3.2 3.2} {
     add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-        -pitch $m8_pitch -offset [expr {$bump_y0 - $core_y + $shift}] -starts_with POWER
+        -pitch $m8_pitch -offset [expr {$bump_y0 - $core_y + $shift}] -starts_with $first_kind
 }
 foreach shift {-6.4 0.0 6.4} {
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-        -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x + $shift}] -starts_with POWER \
+        -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x + $shift}] -starts_with $first_kind \
         -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}
@@ -196,8 +214,8 @@ foreach net {VDD VSS} {
 }
 
 set settings [open $build/power.json w]
-puts $settings [format {{"bump_pitch_um": %.3f, "pad_um": %.3f, "bump_x0_um": %.3f, "bump_y0_um": %.3f, "columns": %d, "rows": %d, "first_column": "VDD", "m9_width_um": %.3f}} \
-    $bump_pitch $pad_size $bump_x0 $bump_y0 $columns $bump_rows $m9_width]
+puts $settings [format {{"bump_pitch_um": %.3f, "pad_um": %.3f, "bump_x0_um": %.3f, "bump_y0_um": %.3f, "columns": %d, "rows": %d, "first_column": "%s", "m9_width_um": %.3f}} \
+    $bump_pitch $pad_size $bump_x0 $bump_y0 $columns $bump_rows $first_net $m9_width]
 close $settings
 
 save_stage $::env(FLOW_OUTPUT)

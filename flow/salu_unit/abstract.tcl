@@ -16,11 +16,18 @@ set salu_timing_views  1
 source $::env(FLOW_ROOT)/flow/salu_unit/setup.tcl
 set_propagated_clock [all_clocks]
 
+# Release 1.0's views take the router's extraction. The compact outline's
+# take the extraction of the unit's own sign-off run (FLOW_VIEW_SPEF), as
+# the top's views do, so that they agree with flat timing.
 set views [file dirname $::env(FLOW_OUTPUT)]
-set spef  $views/salu_unit_$corner.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+if {[info exists ::env(FLOW_VIEW_SPEF)] && $::env(FLOW_VIEW_SPEF) ne ""} {
+    read_spef $::env(FLOW_VIEW_SPEF)
+} else {
+    set spef $views/salu_unit_$corner.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
 
 write_timing_model -library_name salu_unit_$corner -cell_name salu_unit $views/salu_unit_$corner.lib
 report_clock_latency > $views/reports/latency_$corner.rpt

@@ -55,7 +55,27 @@ proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-set rows 160
+# The macro master and its size, which the compact outline's height follows.
+set macro_master [[[$block findInst [lindex $macros 0]] getMaster] getName]
+set macro_width  [expr {double([[$db findMaster $macro_master] getWidth]) / $dbu}]
+set macro_height [expr {double([[$db findMaster $macro_master] getHeight]) / $dbu}]
+set keepout      1.08
+
+set outline $::env(FLOW_OUTLINE)
+if {$outline eq "base"} {
+    set rows 160
+    set row_step 1
+} else {
+    # Compact outline: the balance of spine and unit column falls at about
+    # the bank's own height, so the unit is as low as its bank row allows.
+    # The row stands flush with the north edge, so its pins lie on M4 tracks
+    # only when its bottom, rows x 0.27 - 33.6 um, is a whole number of
+    # 0.048 um pitches: a row count that is a multiple of 8. The least such
+    # count that holds the row, its keep-out and at least one row of cells
+    # under it is taken.
+    set row_step 8
+    set rows [expr {int(ceil(($macro_height + $keepout + $row_height) / $row_height / $row_step)) * $row_step}]
+}
 while 1 {
     set unit_height [expr {$rows * $row_height}]
     set top_height  [expr {$num_units * $unit_height + $unit_channel * ($num_units - 1) + 2 * $die_margin}]
@@ -65,16 +85,12 @@ while 1 {
     if {$spine >= $spine_min} {
         break
     }
-    incr rows
+    incr rows $row_step
 }
 
 # Macro row: each pair faces its pins into a shared channel. The channel
 # carries every signal net of both macros south on M3 and M5, of which the
 # router is given half the tracks beside a full pin edge.
-set macro_master [[[$block findInst [lindex $macros 0]] getMaster] getName]
-set macro_width  [expr {double([[$db findMaster $macro_master] getWidth]) / $dbu}]
-set macro_height [expr {double([[$db findMaster $macro_master] getHeight]) / $dbu}]
-
 set pair_net_names {}
 foreach name [lrange $macros 0 1] {
     foreach pin [[$block findInst $name] getITerms] {
@@ -87,7 +103,6 @@ foreach name [lrange $macros 0 1] {
 set pair_nets    [dict size $pair_net_names]
 set track_supply [expr {0.5 * (1 / 0.036 + 1 / 0.048)}]
 set channel      [snap_up [expr {$pair_nets / $track_supply}] $width_grid]
-set keepout      1.08
 
 set pairs        [expr {[llength $macros] / 2}]
 set row_width    [expr {$pairs * (2 * $macro_width + $channel) + $keepout}]
@@ -104,6 +119,9 @@ puts [format "unit: %d signal nets a macro pair, channel %.3f um, macro row %.3f
 if {$spine < $spine_min} {
     error "spine of [format %.1f $spine] um under $spine_min um"
 }
+if {$outline ne "base" && $unit_width * $unit_height > 6140.0} {
+    error "unit of [format %.1f [expr {$unit_width * $unit_height}]] um2 over the 6,140 um2 goal"
+}
 
 initialize_floorplan -die_area [list 0 0 $unit_width $unit_height] \
     -core_area [list 0 0 $unit_width $unit_height] -site asap7sc7p5t
@@ -117,16 +135,46 @@ set_layout_rc $top_layer
 # One row against the north edge, banks in order from west to east, flush
 # with the east edge less the keep-out. The west macro of each pair is
 # mirrored so that its pins face east into the channel.
-set macro_y [expr {$unit_height - $macro_height}]
-set x       [expr {$unit_width - $keepout - $pairs * (2 * $macro_width + $channel)}]
+#
+# The compact outline's other arrangement, tried to global route beside it
+# (FLOW_UNIT_BANKS=rotated): the banks turned a quarter, in two rows of four
+# at the east end, the north row's pins facing south and the south row's
+# north into a shared channel.
+set banks [expr {[info exists ::env(FLOW_UNIT_BANKS)] ? $::env(FLOW_UNIT_BANKS) : "row"}]
 set macro_x {}
-foreach {west east} $macros {
-    place_macro -macro_name $west -location [list $x $macro_y] -orientation MY -exact
-    lappend macro_x $west $x MY
-    set x [expr {$x + $macro_width + $channel}]
-    place_macro -macro_name $east -location [list $x $macro_y] -orientation R0 -exact
-    lappend macro_x $east $x R0
-    set x [expr {$x + $macro_width}]
+if {$banks eq "row"} {
+    set macro_y [expr {$unit_height - $macro_height}]
+    set x       [expr {$unit_width - $keepout - $pairs * (2 * $macro_width + $channel)}]
+    foreach {west east} $macros {
+        place_macro -macro_name $west -location [list $x $macro_y] -orientation MY -exact
+        lappend macro_x $west $x MY
+        set x [expr {$x + $macro_width + $channel}]
+        place_macro -macro_name $east -location [list $x $macro_y] -orientation R0 -exact
+        lappend macro_x $east $x R0
+        set x [expr {$x + $macro_width}]
+    }
+} elseif {$banks eq "rotated" && $outline ne "base"} {
+    set per_row [expr {[llength $macros] / 2}]
+    set gap     [expr {2 * $keepout}]
+    set x0      [expr {floor(($unit_width - $keepout - $per_row * $macro_height - ($per_row - 1) * $gap) / $width_grid) * $width_grid}]
+    set north_y [expr {floor(($unit_height - $macro_width) / 0.048) * 0.048}]
+    set south_y [expr {floor(($north_y - $channel - $macro_width) / 0.048) * 0.048}]
+    set macro_y $south_y
+    foreach name $macros index [lsearch -all $macros *] {
+        set column [expr {$index % $per_row}]
+        set x [expr {$x0 + $column * ($macro_height + $gap)}]
+        if {$index < $per_row} {
+            set y $north_y
+            set orient R90
+        } else {
+            set y $south_y
+            set orient R270
+        }
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+        lappend macro_x $name $x $orient
+    }
+} else {
+    error "unknown bank arrangement $banks for the $outline outline"
 }
 foreach name $macros {
     [$block findInst $name] setPlacementStatus FIRM
@@ -145,12 +193,39 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # The channels take the macro pins' port and hold buffers, a few per input.
 set channel_density 30
 set tap_width  [expr {double([[$db findMaster $tap_master] getWidth]) / $dbu}]
-set channel_y0 [expr {$macro_y - $keepout}]
-foreach {name x orient} $macro_x {
-    if {$orient eq "MY"} {
-        set x0 [expr {$x + $macro_width + $keepout + 2 * $tap_width}]
-        set x1 [expr {$x + $macro_width + $channel - $keepout - 2 * $tap_width}]
-        create_blockage -region [list $x0 $channel_y0 $x1 $unit_height] -max_density $channel_density
+if {$banks eq "row"} {
+    set channel_y0 [expr {$macro_y - $keepout}]
+    foreach {name x orient} $macro_x {
+        if {$orient eq "MY"} {
+            set x0 [expr {$x + $macro_width + $keepout + 2 * $tap_width}]
+            set x1 [expr {$x + $macro_width + $channel - $keepout - 2 * $tap_width}]
+            create_blockage -region [list $x0 $channel_y0 $x1 $unit_height] -max_density $channel_density
+        }
+    }
+} else {
+    # The channel runs the row's length, so its rows hold taps: the
+    # blockage is cut into pieces between the taps' columns.
+    set y0 [expr {$south_y + $macro_width + $keepout}]
+    set y1 [expr {$north_y - $keepout}]
+    set cuts [list $x0]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} {
+            continue
+        }
+        lassign [$inst getLocation] tap_x tap_y
+        set tap_y [expr {double($tap_y) / $dbu}]
+        if {$tap_y >= $y0 - 0.3 && $tap_y <= $y1} {
+            lappend cuts [expr {double($tap_x) / $dbu}]
+        }
+    }
+    lappend cuts [expr {$unit_width - $keepout}]
+    set cuts [lsort -real -unique $cuts]
+    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+        set left  [expr {$left + 2 * $tap_width}]
+        set right [expr {$right - $tap_width}]
+        if {$right - $left > 1.0} {
+            create_blockage -region [list $left $y0 $right $y1] -max_density $channel_density
+        }
     }
 }
 
@@ -201,6 +276,8 @@ source $::env(FLOW_ROOT)/flow/scan/swap.tcl
 set settings [open $build/floorplan.json w]
 puts $settings "{"
 puts $settings "  \"design\": \"$design\","
+puts $settings "  \"outline\": \"$outline\","
+puts $settings "  \"banks\": \"$banks\","
 puts $settings "  \"rows\": $rows,"
 puts $settings "  \"unit_width_um\": $unit_width,"
 puts $settings "  \"unit_height_um\": $unit_height,"

@@ -180,10 +180,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name macros -macro -cells [dict keys $macro_masters] -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing [expr {$macro_pitch / 2 - $m5_width}] \
-    -pitch $macro_pitch -offset [expr {$macro_pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+if {![info exists ::env(FLOW_UNIT_BANKS)] || $::env(FLOW_UNIT_BANKS) eq "row"} {
+    add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing [expr {$macro_pitch / 2 - $m5_width}] \
+        -pitch $macro_pitch -offset [expr {$macro_pitch / 4}]
+    add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
+} else {
+    # Turned banks have their M4 supply stripes upright, beside the M5
+    # straps, so the core's M6 straps that cross them take them directly.
+    add_pdn_connect -grid macros -layers {M4 M6}
+}
 
 pdngen
 
