@@ -761,3 +761,21 @@ release-1.0-layouts:
 # The comparison alone, on what is built.
 compare-release-1.0:
 	$(PYTHON) scripts/compare_layouts.py --build build/base --digests $(RELEASE_1_0_DIGESTS)
+
+# ----------------------------------------------------------------------------
+# Bank arrangements of the compact unit
+# ----------------------------------------------------------------------------
+
+.PHONY: bank-arrangement-pictures
+
+# Pictures of the compact unit's two bank arrangements after global route,
+# committed with this target as their generator. Both builds must exist:
+# make OUTLINE=compact [UNIT_BANKS=rotated] build/compact[-rotated]/salu_unit/6_1_global_route.odb
+bank-arrangement-pictures:
+	@mkdir -p doc/images
+	for banks in row rotated; do \
+	    folder=build/compact$$( [ $$banks = row ] || echo -$$banks )/salu_unit; \
+	    QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$folder/6_1_global_route.def \
+	        LAYOUT_PNG=doc/images/salu_unit_compact_$$banks.png LAYOUT_RESOLUTION=0.08 \
+	        $(VIEWER) scripts/layout_image.tcl || exit 1; \
+	done
