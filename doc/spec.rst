@@ -336,3 +336,33 @@ At 136 unit rows (36.72 um, a multiple of 8 rows, so that a bank row flush
 with the north edge has its pins on M4 tracks) the derivation gives a die
 of 241.92 x 362.88 um (87,788 um2); at 140 rows it rounds to 248.40 x
 372.60 um (92,554 um2), which misses the target.
+
+9.2 IR ECO targets of the compact outline
+-----------------------------------------
+
+Set from the compact top's run before its ECO (run ct-1: the whole sign-off
+run ``salu-compact`` of the routed compact top, steady-state power-virus
+load, 157.55 mW), before the ECO's own sign-off run. That run meets the
+top's 1.8% share on both nets before the ECO: VDD 10.53 mV (1.505%) at unit
+3's node, VSS 11.25 mV (1.608%) on the spine's west edge beside unit 4. The
+ECO is therefore no repair of a miss; its targets are those of release
+1.0's ECO, taken from these figures. They are held by the ECO's sign-off
+configuration (the worse net's bound as a goal) and by
+``scripts/eco_targets.py``.
+
+=====  ==============  ==============  =================================================
+Net    Worst before    Target          Hot spots that must not stay worst (regions above
+                                       the target before the ECO)
+=====  ==============  ==============  =================================================
+VDD    10.53 mV        7.90 mV         units 3, 4 and 5; the spine beside unit 3
+VSS    11.25 mV        8.44 mV         the spine from channel 4/5 to unit 3 (y 133 to
+                                       222 um); units 0 and 7
+=====  ==============  ==============  =================================================
+
+Each target removes a quarter of its net's worst drop. Both levels' worst
+drops times 1.25 stay within 3% per rail. The ECO keeps the netlist,
+placement, ports, pins and outline, and changes only M8, M9 and the V7 and
+V8 cuts, unless clock buffers set part of the drop at a hot spot, in which
+case they may be spread with setup, hold and skew met at SS and FF. Setup
+and hold must stay met in every mode at SS and FF, and skew within 100 ps,
+in flat timing across both levels too.
