@@ -424,7 +424,19 @@ EC := $(BUILD)/salu_eco
 ECO_SCRIPT_base    := eco/ir_eco.tcl
 ECO_SCRIPT_compact := eco/ir_eco_compact.tcl
 ECO_SCRIPT  := $(ECO_SCRIPT_$(OUTLINE))
-ECO_SCRIPTS := $(ECO_SCRIPT) eco/straps.tcl
+ECO_LIBRARY_base    := eco/straps.tcl
+ECO_LIBRARY_compact := eco/compact_straps.tcl eco/eco_checks.tcl
+ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_LIBRARY_$(OUTLINE))
+
+# The compact ECO reads the drop report of the top's own sign-off run before
+# it, and the bump feed points, and removes a quarter of each net's worst
+# drop. Release 1.0's takes no settings.
+ECO_DROP          := $(RUNS)/salu-$(OUTLINE)/ir
+ECO_INPUTS_base   :=
+ECO_INPUTS_compact = $(ECO_DROP)/VDD.voltage.csv $(ECO_DROP)/VSS.voltage.csv $(BUMPS)
+ECO_SETTINGS_compact = FLOW_ECO_DROP=$(ECO_DROP) FLOW_ECO_SOURCES=$(BUMPS) FLOW_ECO_TARGET=0.25
+ECO_INPUTS   = $(ECO_INPUTS_$(OUTLINE))
+ECO_SETTINGS = $(ECO_SETTINGS_$(OUTLINE))
 
 .PHONY: eco eco-views
 
@@ -432,13 +444,13 @@ eco: $(EC)/final/salu.def $(EC)/final/salu.gds $(EC)/final/salu.png
 
 eco-views: $(EC)/views/salu.lef
 
-$(EC)/stamp/eco: $(T)/final/salu.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl $(ECO_SCRIPTS),$(PNR_VALUES))
+$(EC)/stamp/eco: $(T)/final/salu.odb $(ECO_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl $(ECO_SCRIPTS),$(PNR_VALUES) $(ECO_SETTINGS))
 
 $(EC)/final/salu.odb: $(EC)/stamp/eco
 	@mkdir -p $(@D) $(EC)/logs; echo "== salu eco"; start=$$(date +%s); \
 	FLOW_DESIGN=salu FLOW_INPUT=$(T)/final/salu.odb FLOW_OUTPUT=$@ FLOW_BUILD=$(EC) FLOW_SDC=$(SDC_salu) \
-	$(PNR) $(ECO_SCRIPT) > $(EC)/logs/eco.log 2>&1 || { tail -30 $(EC)/logs/eco.log; exit 1; }; \
+	$(ECO_SETTINGS) $(PNR) $(ECO_SCRIPT) > $(EC)/logs/eco.log 2>&1 || { tail -30 $(EC)/logs/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(EC)/logs/times.txt
 
 $(EC)/final/salu.def $(EC)/final/salu.v: $(EC)/final/salu.odb ;
@@ -461,14 +473,21 @@ $(EC)/final/salu.png: $(EC)/final/salu.def
 SO_ECO := $(RUNS)/salu-eco-$(OUTLINE)
 ECO_HOT_SPOTS_base := VDD:128.304:211.632:270.432:254.832 VDD:128.304:109.200:270.432:152.400 \
                  VDD:128.304:57.984:270.432:101.184 VSS:95.000:160.416:128.304:254.832
-# The compact outline's hot spots, from its own run before the ECO.
-ECO_HOT_SPOTS_compact :=
+# The compact outline's hot spots, from its own run before the ECO (ct-1):
+# the regions above the ECO's targets (specification, section 9.2).
+ECO_HOT_SPOTS_compact := VDD:68.688:96.240:235.872:222.432 VDD:0.000:185.712:68.688:222.432 \
+                         VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
+                         VSS:68.688:6.768:235.872:43.488
 ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
+# Hot-spot rules that stand open, each with its reason (README, pending).
+ECO_OPEN_base    :=
+ECO_OPEN_compact :=
+ECO_OPEN := $(ECO_OPEN_$(OUTLINE))
 
 .PHONY: eco-targets
 eco-targets:
 	$(PYTHON) scripts/eco_targets.py --before $(SO_TOP)/report.json --after $(SO_ECO)/report.json \
-	    $(foreach spot,$(ECO_HOT_SPOTS),--hot-spot $(spot))
+	    $(foreach spot,$(ECO_HOT_SPOTS),--hot-spot $(spot)) $(foreach rule,$(ECO_OPEN),--open $(rule))
 
 ECO_VIEW_SPEF := $(SO_ECO)/parasitics/SS.spef
 
@@ -736,12 +755,15 @@ signoff:
 IR_RUN ?= $(RUNS)/salu-$(OUTLINE)
 IR_PNG ?= doc/images/salu_ir_pre_eco.png
 IR_SCALE_MV ?= 10
+# IR_CLIP=1 draws drops above the scale in its top colour (the compact
+# outline's map before its ECO reaches 11.25 mV).
+IR_CLIP ?=
 
 # The map is committed beside its generator, so it is written into doc/.
 # After the ECO: make ir-map IR_RUN=build/signoff/salu-eco IR_PNG=doc/images/salu_ir_post_eco.png
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --unit-lef $(U)/views/salu_unit.lef \
-	    --sources $(BUMPS) --png $(IR_PNG) --scale-mv $(IR_SCALE_MV)
+	    --sources $(BUMPS) --png $(IR_PNG) --scale-mv $(IR_SCALE_MV) $(if $(IR_CLIP),--clip)
 
 # ----------------------------------------------------------------------------
 # Release 1.0's layouts

@@ -131,8 +131,33 @@ for fault in pin-moved:"pin order" pin-off-die:"pin side" macro-rotated:"pair 0 
     expect "${fault%%:*}" "FAIL  ${fault#*:}" \
         python3 scripts/check_floorplan.py --def "$work/${fault%%:*}.def" --settings "$floorplan" --chains "$unit_chains"
 done
+# Bank 2 moved 24 nm south puts its pins between M4 tracks; ten units make
+# a top die over the outline's target.
+perl -pe 's/(g_bank\\\[2\\\]\.u_bank\.u_macro fakeregfile_128x64 \+ FIXED \( \d+ )(\d+)/$1.($2 - 24)/e' \
+    "$place_def" > "$work/bank-off-track.def"
+expect bank-off-track "FAIL  bank pins on M4 tracks" \
+    python3 scripts/check_floorplan.py --def "$work/bank-off-track.def" --settings "$floorplan" --chains "$unit_chains"
+python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); plan["num_units"] = 10
+json.dump(plan, open(sys.argv[2], "w"), indent=1)' "$floorplan" "$work/ten-units.json"
+expect top-die-over "FAIL  top die after rounding" \
+    python3 scripts/check_floorplan.py --def "$place_def" --settings "$work/ten-units.json" --chains "$unit_chains"
 expect chains-swapped "FAIL  chain 3 links" \
     python3 scripts/check_floorplan.py --def "$place_def" --settings "$floorplan" --chains "$work/chains-swapped.json"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# A hot spot over the whole die holds each net's worst place after the ECO:
+# with only VSS's rule listed open, VDD's miss must still fail; and an open
+# rule without its reason can't be read.
+eco_targets() {
+    python3 scripts/eco_targets.py --before "$runs/salu-$outline/report.json" \
+        --after "$runs/salu-eco-$outline/report.json" "$@"
+}
+expect eco-open-other "VDD worst place .* MISSED" \
+    eco_targets --hot-spot VDD:0:0:1000:1000 --hot-spot VSS:0:0:1000:1000 --open "VSS:listed open for this test"
+expect eco-open-bare "give NET:REASON" eco_targets --open VDD
 
 # ----------------------------------------------------------------------------
 # Targets table

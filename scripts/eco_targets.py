@@ -37,11 +37,20 @@ def main():
     parser.add_argument("--cut", type=float, default=0.25, help="share of each net's worst drop to remove")
     parser.add_argument("--hot-spot", action="append", default=[], metavar="NET:X0:Y0:X1:Y1",
                         help="a region that the net's worst place must leave")
+    parser.add_argument("--open", action="append", default=[], metavar="NET:REASON",
+                        help="a net whose hot-spot rule stands open with a reason: a miss of that rule "
+                             "alone is reported OPEN and does not fail")
     args = parser.parse_args()
 
     try:
         before = worst_drops(args.before)
         after = worst_drops(args.after)
+        open_rules = {}
+        for spec in args.open:
+            net, _, reason = spec.partition(":")
+            if net not in ("VDD", "VSS") or not reason.strip():
+                raise ValueError(f"--open {spec!r}: give NET:REASON")
+            open_rules[net] = reason.strip()
         regions = []
         for spec in args.hot_spot:
             net, *box = spec.split(":")
@@ -51,6 +60,7 @@ def main():
         return 2
 
     misses = 0
+    opened = 0
     for net in ("VDD", "VSS"):
         limit = before[net][0] * (1 - args.cut)
         drop, place, x, y = after[net]
@@ -59,10 +69,20 @@ def main():
         print(f"{net} worst drop {drop:.2f} mV <= {limit:.2f} mV (before {before[net][0]:.2f} mV) {verdict}")
         inside = [box for box in regions if box[0] == net and box[1] <= x <= box[3] and box[2] <= y <= box[4]]
         verdict = "MISSED" if inside else "met"
-        misses += verdict != "met"
+        if inside and net in open_rules:
+            verdict = f"OPEN ({open_rules[net]})"
+            opened += 1
+        elif not inside and net in open_rules:
+            verdict = "met, though listed open: take it off the open list"
+        misses += verdict == "MISSED"
         print(f"{net} worst place {place} ({x}, {y}) outside the hot spots before the ECO {verdict}")
 
-    print(f"ECO-TARGETS {'PASS' if misses == 0 else 'FAIL'}: {misses} missed")
+    if misses:
+        print(f"ECO-TARGETS FAIL: {misses} missed, {opened} open")
+    elif opened:
+        print(f"ECO-TARGETS OPEN: {opened} open with their reasons, none else missed")
+    else:
+        print("ECO-TARGETS PASS: 0 missed")
     return 1 if misses else 0
 
 

@@ -368,6 +368,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70)
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--scale-mv", type=float, help="top of the colour scale, so that maps compare")
+    parser.add_argument("--clip", action="store_true",
+                        help="with --scale-mv: draw drops above the scale in its top colour instead of failing")
     args = parser.parse_args()
 
     try:
@@ -423,9 +425,12 @@ def main():
 
     top = max(drop.max() for drop in drops.values())
     if args.scale_mv:
-        if top > args.scale_mv:
+        if top > args.scale_mv and not args.clip:
             print(f"ir_map: worst drop {top:.2f} mV lies above the scale of {args.scale_mv} mV")
             return 2
+        if top > args.scale_mv:
+            print(f"ir_map: worst drop {top:.2f} mV lies above the scale of {args.scale_mv} mV: "
+                  f"drops above it take the scale's top colour")
         top = args.scale_mv
     step = nice_step(top)
     vmax = step * math.ceil(top / step)

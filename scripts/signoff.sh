@@ -42,14 +42,12 @@ step unit-layout make unit-final
 step unit-signoff signoff run signoff/salu_unit.toml "${variant[@]}" -j 6 "${release[@]}"
 step unit-views make unit-views
 
-# The top and its ECO to GDS
+# The top to GDS and its whole run before the ECO, whose drop report the
+# compact outline's ECO reads; then the ECO and its own whole run.
 step top-layout make top-route bumps
+step top-signoff signoff run signoff/salu.toml "${variant[@]}" -j 8
 step eco-layout make eco
-
-# The top before and after its ECO, side by side
-step top-signoff signoff run signoff/salu.toml "${variant[@]}" -j 6 &
-step eco-signoff signoff run signoff/salu_ir_eco.toml "${variant[@]}" -j 6 "${release[@]}" &
-wait
+step eco-signoff signoff run signoff/salu_ir_eco.toml "${variant[@]}" -j 8 "${release[@]}"
 
 # The top's views read its sign-off extraction
 step eco-views       make eco-views

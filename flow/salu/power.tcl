@@ -36,6 +36,13 @@ if {$::env(FLOW_OUTLINE) eq "compact"} {
     set first_net  VDD
     set bump_shift 0.0
 }
+# A study of other choices may set both from the environment.
+if {[info exists ::env(FLOW_BUMP_FIRST)]} {
+    set first_net $::env(FLOW_BUMP_FIRST)
+}
+if {[info exists ::env(FLOW_BUMP_SHIFT)]} {
+    set bump_shift $::env(FLOW_BUMP_SHIFT)
+}
 if {$bump_shift != 0.0} {
     set bump_x0 [expr {$bump_x0 + $bump_shift}]
 }
