@@ -479,15 +479,18 @@ ECO_HOT_SPOTS_compact := VDD:68.688:96.240:235.872:222.432 VDD:0.000:185.712:68.
                          VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
                          VSS:68.688:6.768:235.872:43.488
 ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
-# Hot-spot rules that stand open, each with its reason (README, pending).
+# Nets whose hot-spot rule stands open, with the reason (README, and the
+# compact ECO's record, section 5).
 ECO_OPEN_base    :=
-ECO_OPEN_compact :=
+ECO_OPEN_compact := VDD VSS
 ECO_OPEN := $(ECO_OPEN_$(OUTLINE))
+ECO_OPEN_REASON  := the five-column bump plan leaves this net's worst place at its farthest point from its columns
+
 
 .PHONY: eco-targets
 eco-targets:
 	$(PYTHON) scripts/eco_targets.py --before $(SO_TOP)/report.json --after $(SO_ECO)/report.json \
-	    $(foreach spot,$(ECO_HOT_SPOTS),--hot-spot $(spot)) $(foreach rule,$(ECO_OPEN),--open $(rule))
+	    $(foreach spot,$(ECO_HOT_SPOTS),--hot-spot $(spot)) $(foreach net,$(ECO_OPEN),--open "$(net):$(ECO_OPEN_REASON)")
 
 ECO_VIEW_SPEF := $(SO_ECO)/parasitics/SS.spef
 

@@ -302,3 +302,77 @@ timestamps in flight must lie within 2^31 - 1 of each other
 meet a full table even with an obedient sender
 (``protocol_late_replay_overflow``). Both are described in *Protocol model
 check*, and both cases passed in ``test=protocol`` in c1-t.
+
+4 Compact outline (release 1.1)
+===============================
+
+The compact-outline rows of the plan's review, C-01 to C-04, each with the
+test or run that covers it on the compact outline. The runs are named in
+*Labuan-SALU runs*: cu-1 (the compact unit's whole run), ct-1 (the compact
+top's whole run before its ECO), ce-1 (the compact top's whole run after
+its ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 7 22 43
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-01
+     - At 140 rows the formula's die, 246.93 x 370.40 um (91,500 um2), is
+       quoted before the flow's rounding, which makes it 248.40 x 372.60 um
+       (92,554 um2), over the 91,700 um2 target.
+     - serious
+     - Every die size is quoted after rounding, and the target holds after
+       it.
+     - The floorplan check's rule "top die after rounding" (``make ci``,
+       both outlines): compact 241.92 x 362.88 um = 87,788 um2 against
+       91,700 um2, release 1.0 114,662 um2 against 114,662 um2; seen to
+       fail with ten units (``make check-faults``, ``top-die-over``). The
+       compact top's goals in ct-1: ``die_area_um2`` 87,788 <= 91,700 and
+       ``die_aspect`` 1.5, both passed.
+   * - C-02
+     - With a bank row flush with the north edge at 140 rows, the banks'
+       bottom lies at 4.2 um, 87.5 M4 pitches, so all 1,680 bank signal
+       pins of a unit lie halfway between tracks.
+     - serious
+     - The row count is a multiple of 8 (136 rows: bottom at 3.12 um, 65
+       pitches).
+     - The floorplan check's rule "bank pins on M4 tracks" (``make ci``,
+       both outlines): 0 of 1,680 pins off track; seen to fail with bank 2
+       moved 24 nm (``bank-off-track``). The compact unit routed with 0
+       violations in the router, and cu-1's ``routing``, ``drc`` (36 of 68
+       windows) and ``lvs`` checks passed.
+   * - C-03
+     - The compact die holds 5 columns of 8 bumps: VDD 24 and VSS 16, each
+       VSS bump near 14 mA, the only VSS column over the units beside
+       their centres, the spine's logic between VDD columns at 1.8 times
+       release 1.0's density; a drop past 1.8% would fail the run before
+       the ECO.
+     - serious
+     - The split and the columns' places are chosen from the first drop
+       map, the grid is sized to meet the share where it can, and a miss
+       is the ECO's reason.
+     - ct-1's ``ir`` check: VDD 1.505%, VSS 1.608% against 1.8% before the
+       ECO; the bump feed points in ``signoff/salu_bumps_compact.toml``
+       (24 VDD and 16 VSS bumps, held by ``rebuilt``); the plans compared
+       in *Labuan-SALU floorplan*, section 5.4 (centred against 16 um west,
+       by the IR probe). VSS first was built but not measured: its
+       candidate drop runs counted no unit power, since the unit's
+       whole run was not of that build's GDS, and the probe needs the
+       instance names of ct-1's layout; it is judged the mirror image of
+       the plan kept.
+   * - C-04
+     - One query-driven ECO script cannot reproduce release 1.0's straps,
+       so a rewritten script would change release 1.0's post-ECO layout.
+     - serious
+     - Release 1.0's ECO script stays; the compact outline has its own,
+       placing straps by query, with its own targets.
+     - ``make release-1.0-layouts``: release 1.0's unit, top and post-ECO
+       top built with ``OUTLINE=base`` equal the release's digests, 6 of 6
+       (and 2 of 6 with the top's placement density changed, so the
+       comparison fails on a changed script). ce-1: the compact ECO
+       (``eco/ir_eco_compact.tcl``) and its targets, *Compact top IR ECO*.

@@ -359,3 +359,164 @@ utilization below it, the macro row at the north edge with its orientations,
 channels and back-to-back pairs, the keep-outs, every port on the west edge
 on M4 in the floorplan's order, no layer above M6, the spine and channel
 widths, and the four chains with their clocks, links, ends and polarity.
+
+5 Compact outline (release 1.1)
+===============================
+
+The compact outline (``OUTLINE=compact``) keeps every rule above but the
+unit's height and what follows from it. Its targets are in section 9 of the
+specification. Every die size below is quoted after the flow's rounding:
+the top's width in whole 2.16 um steps and its height 1.5 times the width.
+
+5.1 Unit height
+---------------
+
+Release 1.0's rule fixed h at 160 rows, which left a spine of 121.6 um at
+about a tenth of the cells' density. With spine s, margin m and unit width
+A / h the outline balances where
+
+    1.5 (A / h + s + 2 m) = N h + 8 (N - 1) + 2 m
+
+which, at A = 6,137.7 um2 (this netlist), s = 30 um and m = 6 um, falls at
+h of about 33.6 um, the bank's own height. Upright banks in one row cannot
+reach it: the row needs the bank (33.6 um), its keep-out (1.08 um) and at
+least one row of cells under it, 34.95 um or 130 rows. A row flush with the
+north edge has its pins on the M4 tracks (0.048 um pitch, offset 0.012 um)
+only when its bottom, rows x 0.27 - 33.6 um, is a whole number of pitches,
+that is when the row count is a multiple of 8. The least such count is 136.
+
+==================================  ============================================
+Rows                                Outcome
+==================================  ============================================
+128 (34.56 um)                      bank bottom at 0.96 um: no room for the
+                                    keep-out, so no row of cells under the banks
+130 to 135                          the bank row would stand below the north
+                                    edge on a track-aligned height; not built
+136 (36.72 um)                      unit 167.184 x 36.72 um (6,139.0 um2); die
+                                    241.92 x 362.88 um, 87,788 um2; spine
+                                    62.688 um; bank bottom 3.12 um (65 pitches)
+140 (37.80 um)                      die rounds to 248.40 x 372.60 um, 92,554
+                                    um2, over the 91,700 um2 target
+==================================  ============================================
+
+The unit's width, A / h rounded up to 0.432 um, is 167.184 um, and its die
+6,139.0 um2 keeps under the locked 6,140 um2. ``scripts/check_floorplan.py``
+holds the placed unit to these rules (run in ``make ci`` for both outlines):
+the row count a multiple of 8 that holds bank, keep-out and a row, the unit
+die under its goal, the top's die after rounding under its outline's target
+(release 1.0: 114,662 um2; compact: 91,700 um2), and every one of the 1,680
+M4 signal pins of the eight banks on an M4 track.
+
+5.2 The floor and what sets it
+------------------------------
+
+The die at 136 rows is 87,788 um2, 23.4% below release 1.0's 114,662 um2
+and 4.3% under the target. What sets the floor is the bank: its height
+(33.6 um) is where the outline balances, and a flush row on M4 tracks moves
+the unit to the next multiple of 8 rows above bank and keep-out. Two ways
+lower were looked at and not taken. Turned banks in two rows free the
+unit's height from the bank's, but their pins do not route (section 5.3).
+A bank row standing below the north edge at a track-aligned height, at 132
+rows, would give about 237.60 x 356.40 um (84,681 um2) with three rows of
+cells under the banks instead of seven for the read select and write
+drivers; it was not built. The spine is not what binds: the routed compact
+top's vertical wires need 38.6 um of spine against its 62.7 um
+(``scripts/spine_demand.py``: 1,240 vertical wire crossings at the busiest
+cut, y = 182 um, against 32.1 tracks a um of width at half use of M3, M5
+and M7; release 1.0's spine needed 42.8 um).
+
+5.3 Bank arrangement
+--------------------
+
+Both arrangements of section 11 of the plan were taken to global route with
+the same netlist and outline (``make OUTLINE=compact [UNIT_BANKS=rotated]``
+and ``make unit-bank-paths``, which times the eastmost bank at global route;
+pictures from ``make bank-arrangement-pictures``).
+
+* Row: the eight upright banks in mirrored pairs at the east end, flush with
+  the north edge, the read select and write drivers under them and in the
+  pin channels, the lanes west of the row beside the index and hazard logic.
+* Rotated: the banks turned a quarter, four in a row, two rows at the east
+  end facing a shared channel; the logic west of and under them.
+
+.. image:: images/salu_unit_compact_row.png
+   :width: 600
+   :alt: compact unit, bank row at the east end, at global route
+
+.. image:: images/salu_unit_compact_rotated.png
+   :width: 600
+   :alt: compact unit, turned banks in two rows, at global route
+
+==========================================  ======================  ======================
+Figure (global route unless stated)         Row                     Rotated
+==========================================  ======================  ======================
+setup slack after placement (SS)            +63.5 ps                +4.5 ps
+setup / hold slack at global route          +35.5 / +10.3 ps        +22.5 / +3.2 ps
+route demand (all layers)                   15.1%                   20.8%
+die above 100% of routable, tightest gcell  3.0%, 118%              6.6%, 115%
+overflow after global route                 0                       0
+eastmost bank read path to the pipe (SS)    +435.4 ps               +471.6 ps
+eastmost bank input hold (FF)               +22.6 ps                +33.4 ps
+detailed route                              0 violations            stops: 840 bank pins
+                                                                    with no access point
+==========================================  ======================  ======================
+
+The row is taken. The read path from the eastmost bank, now about 100 um
+from the lanes, keeps 435 ps of its period, so the bank read is far from
+the unit's worst paths at global route: the ``hz_match`` outputs against
+their port budget (+35.5 ps) and the lanes' multiplies (+41.3 ps).
+The turned banks' M4 pins stand across the tracks: 632 of them lie on no
+track, and the router finds no access point for 840. Their supply stripes
+also run beside the unit's M5 straps instead of across them, so the grid
+reaches them only from M6.
+
+The routed compact unit (run cu-1, sign-off ``salu_unit-compact``) keeps
+setup +57.3 ps and hold +9.4 ps, at 16.39 mW.
+
+5.4 Top
+-------
+
+The top's floorplan script is release 1.0's; the outline follows from the
+unit's. With eight units of 167.184 x 36.72 um, 8 um channels (8.016 um on
+the M4 track step) and 6 um margins, the formula's height is 361.76 um, so
+the width rounds to 112 steps of 2.16 um: 241.92 x 362.88 um (87,788 um2),
+west edge 1.5 times the north edge. The units stand against the east margin
+at x 68.688 um, unit 0 at the north, which leaves a spine of 62.688 um. The
+header, decision and result pins keep their west edge and order, centred
+beside what they serve as before, and the ring, clock, reset and test pins
+their south edge and order. Placement keeps its density of one half, which
+in the narrower spine gathers the crossbar and decision logic at about
+twice release 1.0's density: 4,903 um2 of top cells (run ct-1) in 22,000 um2
+of spine core, 22%, against 10% in release 1.0's 49,300 um2.
+
+Supply grid. The spine's M5 and M6 straps take the unit's pitches, as the
+logic there is now about as dense as the unit's; M7 over the spine stays at
+10.8 um and over the units at 5.4 um, and M8 keeps a pair of straps of each
+net every 24 um. Run ct-1 shows this grid within the top's 1.8% share on
+both nets before the ECO (VDD 1.505%, VSS 1.608%), so it is kept, and the
+ECO takes the hot spots down further (section 5.5).
+
+Bumps. The 48 um grid gives 5 columns of 8 rows, 40 bumps, centred on the
+die: columns at x 24.96, 72.96, 120.96, 168.96 and 216.96 um. One net has
+three columns. The choice came from the compact outline's first drop map
+(run ct-1, ``doc/images/salu_compact_ir_pre_eco.png``):
+
+==============================================  ==========  ==========
+Bump plan                                       VDD worst   VSS worst
+==============================================  ==========  ==========
+VDD first, centred (VDD 24, VSS 16 bumps)       10.53 mV    11.25 mV
+VDD first, 16 um west (columns from 8.96 um)    13.34 mV    7.91 mV
+==============================================  ==========  ==========
+
+The first row is sign-off's run ct-1. The second is the IR probe
+(``scripts/ir_probe.tcl``) on that plan's own routed top with ct-1's
+instance powers; the probe read ct-1's own layout at 10.53 and 11.29 mV.
+Moving the columns west brings the two-column net over the spine but leaves
+the units' east half 83 um from it, and moving them east does the reverse;
+the centred plan gives the lowest worst drop of the two nets. With VSS
+first the plan is the mirror image: the spine and the units' top cells draw
+the same current on both nets, so the two-column net again meets the spine's
+west half 65 um from its nearest column, and nothing is gained. The plan
+kept is VDD first, centred: VDD has 24 bumps (648 feed points), VSS 16
+(432), and the worst place of each net is the spine's west edge at
+mid-height for VSS and unit 3's node for VDD.

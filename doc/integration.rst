@@ -22,12 +22,26 @@ The ports, registers and outcomes are defined in *Labuan-SALU interface*.
 1.1 Outline
 -----------
 
-The block is a rectangle of 276.48 x 414.72 um, its west edge 1.5 times
-its north edge, and its views are written in R0. In that orientation a
-spine of top logic, 122.3 um wide, runs along the west edge, and the eight
-units of 142.128 x 43.2 um stand in one column east of it, unit 0 at the
-north, 8.016 um apart. Rows start 6 um inside the die edge. The derivation
-is in *Labuan-SALU floorplan*, sections 1 and 3.1.
+Release 1.1 hands over the compact outline (``OUTLINE=compact``, the
+default). The block is a rectangle of 241.92 x 362.88 um (87,788 um2), its
+west edge 1.5 times its north edge, and its views are written in R0. In
+that orientation a spine of top logic, 62.688 um wide, runs along the west
+edge, and the eight units of 167.184 x 36.72 um stand in one column east of
+it, unit 0 at the north, 8.016 um apart. Rows start 6 um inside the die
+edge. The derivation is in *Labuan-SALU floorplan*, section 5.
+
+Release 1.0's outline (``OUTLINE=base``) stays buildable from the same
+checkout, its layouts equal to release 1.0's (``make release-1.0-layouts``):
+
+=====================  ==========================  ==========================
+Item                   Release 1.1 (compact)       Release 1.0 (base)
+=====================  ==========================  ==========================
+die                    241.92 x 362.88 um          276.48 x 414.72 um
+                       (87,788 um2)                (114,662 um2)
+unit                   167.184 x 36.72 um          142.128 x 43.2 um
+spine                  62.688 um                   122.3 um
+bumps                  5 columns x 8 rows, 40      6 columns x 9 rows, 54
+=====================  ==========================  ==========================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry supply
 only. The abstract view blocks every layer that the block uses, M1 to M9,
@@ -74,22 +88,26 @@ centred on the spine. From west to east they are ``scan_in[0]`` to
 
 The block is fed only through bumps standing on its own M9 straps, and it
 has no supply pins at its edge. The bumps lie on a 48 um grid centred on
-the die, 6 columns by 9 rows, each a 16 um pad. Each column carries one
-net, and VDD and VSS columns alternate from the west. The table below gives
-the bump centres from the block's lower left corner in R0.
+the die, each a 16 um pad. Each column carries one net, and the columns
+alternate from the west, VDD first. The compact die holds 5 columns by 8
+rows, so VDD has three columns (24 bumps) and VSS two (16). The table below
+gives the bump centres from the block's lower left corner in R0.
 
-=====  ==========================================  =======================
-Net    Columns (x)                                 Rows (y)
-=====  ==========================================  =======================
-VDD    18.24, 114.24, 210.24 um                    15.36 um + 48 um k,
-                                                   k = 0 to 8
-VSS    66.24, 162.24, 258.24 um                    same rows
-=====  ==========================================  =======================
+=======  ==========================================  =======================
+Net      Columns (x)                                 Rows (y)
+=======  ==========================================  =======================
+VDD      24.96, 120.96, 216.96 um                    13.44 um + 48 um k,
+                                                     k = 0 to 7
+VSS      72.96, 168.96 um                            same rows
+=======  ==========================================  =======================
 
-The chip must place a bump of the right net at each of the 54 positions.
-Sign-off feeds each net at 729 ideal points, 2 um apart along the three M9
-straps under each pad (``signoff/salu_bumps.toml``, generated from the
-layout), so bump and package resistance is in no drop figure of section 8.
+The chip must place a bump of the right net at each of the 40 positions.
+Sign-off feeds VDD at 648 and VSS at 432 ideal points, 2 um apart along the
+three M9 straps under each pad (``signoff/salu_bumps_compact.toml``,
+generated from the layout), so bump and package resistance is in no drop
+figure of section 8. Release 1.0's outline has 6 columns by 9 rows (54
+bumps, VDD at 18.24, 114.24, 210.24 um, VSS at 66.24, 162.24, 258.24 um,
+rows at 15.36 um + 48 um k), fed as ``signoff/salu_bumps_base.toml`` gives.
 
 1.4 Supply grid
 ---------------
@@ -111,21 +129,28 @@ M9      three straps of 2 um, 6.4 um apart, in each column  the bumps
 Each of the units' 144 M6 supply pins takes V6 cuts from an M7 strap of
 its net. Note that the M9 straps reach the north and south edges.
 
-The IR ECO added straps to this grid where the drop was highest. The table
-below lists them. The handed-over layout is the one after the ECO.
+The compact outline's IR ECO added straps to this grid where its run before
+the ECO found the drop highest (*Compact top IR ECO*). The table below lists
+them. The handed-over layout is the one after the ECO.
 
 ======  ======================================================  ================
 Layer   Added straps                                            Where
 ======  ======================================================  ================
-M8      32 VDD straps, 2 or 1.44 um, each over one unit         units 0 to 7
-M8      12 VSS straps from x 60 to 170 um, y 171 to 249 um      spine, mid-height
-M8      3 VSS straps, one over each of units 1, 6 and 7         units 1, 6, 7
-M9      3 VDD straps at x 199.44, 207.04 and 213.44 um          over the units
+M8      22 VDD straps, 2 or 1.472 um: 19 from x 120 to 218 um   units 3 to 5 and
+        at y 84 to 234 um, 3 from x 24 to 122 um at y 168 to    the spine's east
+        228 um                                                  side, mid-height
+M8      28 VSS straps: 12 from x 8.5 to 74 um at y 120 to 216   spine west half,
+        um, 16 over units 0 and 7 from x 72 to 170 um           units 0 and 7
+M9      VDD at x 21.76, 28.16, 117.76, 124.16, 213.76, 220.16   in the columns
+        um; VSS at 69.76, 76.16, 165.76, 172.16 um
+M9      VDD at x 60.00 and 159.55 um; VSS at 9.48, 15.55 and    spine and units,
+        150.00 um                                               between columns
 ======  ======================================================  ================
 
-The added M9 straps lie beside the fed straps of the VDD column at
-210.24 um and are not under a pad of their own, so the bump positions and
-nets do not change.
+The M9 straps added in the columns lie halfway between a column's straps,
+under its pads, but sign-off feeds only the column's original straps, so
+the bump positions and nets do not change. Release 1.0's added straps are
+listed in its ECO record (*Top IR ECO*).
 
 2 Clocks and resets
 ===================

@@ -492,3 +492,75 @@ commit with the changes that its record describes.
      - --
      - --
      - *Release 1.0*
+   * - cpl-row
+     - 12a406c
+     - salu_unit
+     - compact, bank row at the east end, global route
+     - +35.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,615
+     - 3,304
+     - *Labuan-SALU floorplan*, 5.3
+   * - cpl-rot
+     - 12a406c
+     - salu_unit
+     - compact, turned banks in two rows, global route (detailed route stops: 840 bank pins without access)
+     - +22.5
+     - 0
+     - +3.2
+     - 0
+     - --
+     - 5,615
+     - 3,282
+     - *Labuan-SALU floorplan*, 5.3
+   * - cu-1
+     - 12a406c
+     - salu_unit
+     - compact, whole run, PASS (recorded)
+     - +57.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - *Labuan-SALU floorplan*, 5
+   * - ct-1
+     - 12a406c
+     - salu
+     - compact, whole run before the ECO, 30 checks passed, record failed (no row yet; recorded by ct-rec)
+     - +102.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Compact top IR ECO*
+   * - ct-rec
+     - bf5314b
+     - salu
+     - compact, the figure checks with --record before the ECO (same layout as ct-1)
+     - +102.4
+     - 0
+     - +9.5
+     - --
+     - --
+     - 19,232
+     - 87,788 die
+     - *Compact top IR ECO*
+   * - ce-1
+     - bf5314b
+     - salu
+     - compact, whole run after the ECO, with --record, PASS
+     - +101.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Compact top IR ECO*

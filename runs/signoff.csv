@@ -20,6 +20,27 @@ salu-base,setup_slack_ns,0.067083
 salu-base,synth_cells,19232
 salu-base,timed_endpoints,38288
 salu-base,wire_length_um,363354
+salu-compact,bench_cycles,30407
+salu-compact,bench_decision_latency_cycles,5
+salu-compact,bench_headers_per_cycle,1
+salu-compact,bench_rmw_window_cycles,4
+salu-compact,bench_updates_per_unit_cycle,1
+salu-compact,bench_workload_end_ns,25810.9
+salu-compact,bench_workload_start_ns,10722.9
+salu-compact,cell_area_um2,4902.67
+salu-compact,core_area_um2,80544.1
+salu-compact,die_area_um2,87787.9
+salu-compact,die_aspect,1.5
+salu-compact,excepted_endpoints,2952
+salu-compact,exceptions,13
+salu-compact,hold_slack_ns,0.009478
+salu-compact,max_delays_ns,0.9
+salu-compact,period_ns,0.943
+salu-compact,power_mw,157.552
+salu-compact,setup_slack_ns,0.102422
+salu-compact,synth_cells,19232
+salu-compact,timed_endpoints,38288
+salu-compact,wire_length_um,298851
 salu-eco-base,bench_cycles,30407
 salu-eco-base,bench_decision_latency_cycles,5
 salu-eco-base,bench_headers_per_cycle,1
@@ -41,6 +62,27 @@ salu-eco-base,setup_slack_ns,0.066142
 salu-eco-base,synth_cells,19232
 salu-eco-base,timed_endpoints,38288
 salu-eco-base,wire_length_um,363354
+salu-eco-compact,bench_cycles,30407
+salu-eco-compact,bench_decision_latency_cycles,5
+salu-eco-compact,bench_headers_per_cycle,1
+salu-eco-compact,bench_rmw_window_cycles,4
+salu-eco-compact,bench_updates_per_unit_cycle,1
+salu-eco-compact,bench_workload_end_ns,25810.9
+salu-eco-compact,bench_workload_start_ns,10722.9
+salu-eco-compact,cell_area_um2,4902.67
+salu-eco-compact,core_area_um2,80544.1
+salu-eco-compact,die_area_um2,87787.9
+salu-eco-compact,die_aspect,1.5
+salu-eco-compact,excepted_endpoints,2952
+salu-eco-compact,exceptions,13
+salu-eco-compact,hold_slack_ns,0.009463
+salu-eco-compact,max_delays_ns,0.9
+salu-eco-compact,period_ns,0.943
+salu-eco-compact,power_mw,157.562
+salu-eco-compact,setup_slack_ns,0.101795
+salu-eco-compact,synth_cells,19232
+salu-eco-compact,timed_endpoints,38288
+salu-eco-compact,wire_length_um,298851
 salu_unit-base,bench_cycles,30407
 salu_unit-base,bench_decision_latency_cycles,5
 salu_unit-base,bench_headers_per_cycle,1
@@ -61,3 +103,23 @@ salu_unit-base,setup_slack_ns,0.052926
 salu_unit-base,synth_cells,5615
 salu_unit-base,timed_endpoints,8642
 salu_unit-base,wire_length_um,62995.8
+salu_unit-compact,bench_cycles,30407
+salu_unit-compact,bench_decision_latency_cycles,5
+salu_unit-compact,bench_headers_per_cycle,1
+salu_unit-compact,bench_rmw_window_cycles,4
+salu_unit-compact,bench_updates_per_unit_cycle,1
+salu_unit-compact,bench_workload_end_ns,25810.9
+salu_unit-compact,bench_workload_start_ns,10722.9
+salu_unit-compact,cell_area_um2,1013.83
+salu_unit-compact,core_area_um2,6139
+salu_unit-compact,die_area_um2,6139
+salu_unit-compact,excepted_endpoints,990
+salu_unit-compact,exceptions,11
+salu_unit-compact,hold_slack_ns,0.009386
+salu_unit-compact,max_delays_ns,0.9
+salu_unit-compact,period_ns,0.943
+salu_unit-compact,power_mw,16.3916
+salu_unit-compact,setup_slack_ns,0.057262
+salu_unit-compact,synth_cells,5615
+salu_unit-compact,timed_endpoints,8642
+salu_unit-compact,wire_length_um,63043

@@ -9,6 +9,8 @@ import re
 import sys
 
 DROP = re.compile(r"([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)")
+SHARE = re.compile(r"^([0-9.]+) % ")
+SUPPLY_MV = 700.0
 
 
 def worst_drops(path):
@@ -23,7 +25,12 @@ def worst_drops(path):
         match = DROP.search(item["text"])
         if not match:
             raise ValueError(f"{path}: unread drop item {name}: {item['text']}")
-        drops[name[5:]] = (float(match.group(1)), match.group(2), float(match.group(3)), float(match.group(4)))
+        # The share of the supply carries more digits than the rounded mV.
+        share = SHARE.search(item["text"])
+        drop = float(share.group(1)) / 100 * SUPPLY_MV if share else float(match.group(1))
+        if abs(drop - float(match.group(1))) > 0.06:
+            raise ValueError(f"{path}: {name}: {drop:.3f} mV from the share against {match.group(1)} mV")
+        drops[name[5:]] = (drop, match.group(2), float(match.group(3)), float(match.group(4)))
     for net in ("VDD", "VSS"):
         if net not in drops:
             raise ValueError(f"{path}: no drop item for {net}")
