@@ -4,11 +4,12 @@
 
 THREADS := 4
 
-# The outline: base (release 1.0) or compact (release 1.1). Each outline
-# builds in a folder of its own, and the sign-off configurations take it as
-# their variant, so that runs and records keep the two apart.
+# The outline: compact (release 1.1, the default) or base (release 1.0,
+# still built by OUTLINE=base). Each outline builds in a folder of its own,
+# and the sign-off configurations take it as their variant, so that runs
+# and records keep the two apart.
 OUTLINES := base compact
-OUTLINE  ?= base
+OUTLINE  ?= compact
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is one of: $(OUTLINES))
 endif

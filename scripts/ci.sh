@@ -48,8 +48,8 @@ signoff_step unit-early-base run signoff/salu_unit.toml -D variant=base \
     --early build/base/salu_unit/4_place.def --out build/ci/early_unit_base
 signoff_step unit-early-compact run signoff/salu_unit.toml -D variant=compact \
     --early build/compact/salu_unit/4_place.def --out build/ci/early_unit_compact
-step top-synth make build/base/salu/1_synth.v OUTLINE=base
-signoff_step top-early run signoff/salu.toml -D variant=base --early build/base/salu/1_synth.v --out build/ci/early_top
+step top-synth make build/compact/salu/1_synth.v OUTLINE=compact
+signoff_step top-early run signoff/salu.toml -D variant=compact --early build/compact/salu/1_synth.v --out build/ci/early_top
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -6,9 +6,9 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The outline (OUTLINE=base or compact) goes to make and, as the variant, to
+# The outline (OUTLINE=compact, the default, or base) goes to make and, as the variant, to
 # each sign-off run.
-export OUTLINE=${OUTLINE:-base}
+export OUTLINE=${OUTLINE:-compact}
 variant=(-D "variant=$OUTLINE")
 log_dir=build/signoff/steps-$OUTLINE
 mkdir -p "$log_dir"

@@ -250,17 +250,17 @@ def measure(table, target, limit, source, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--unit-def", default="build/base/salu_unit/final/salu_unit.def")
-    parser.add_argument("--top-def", default="build/base/salu/final/salu.def")
-    parser.add_argument("--unit-lef", default="build/base/salu_unit/views/salu_unit.lef")
+    parser.add_argument("--unit-def", default="build/compact/salu_unit/final/salu_unit.def")
+    parser.add_argument("--top-def", default="build/compact/salu/final/salu.def")
+    parser.add_argument("--unit-lef", default="build/compact/salu_unit/views/salu_unit.lef")
     parser.add_argument("--platform-lefs", nargs="+",
                         default=sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms/asap7/lef/*.lef"))))
-    parser.add_argument("--unit-signoff", default="build/signoff/salu_unit-base/report.json")
-    parser.add_argument("--top-signoff", default="build/signoff/salu-base/report.json")
-    parser.add_argument("--flat-timing", default="build/base/checks/flat_timing.json")
+    parser.add_argument("--unit-signoff", default="build/signoff/salu_unit-compact/report.json")
+    parser.add_argument("--top-signoff", default="build/signoff/salu-compact/report.json")
+    parser.add_argument("--flat-timing", default="build/compact/checks/flat_timing.json")
     parser.add_argument("--units", type=int, default=8)
-    parser.add_argument("--json", default="build/base/checks/targets.json")
+    parser.add_argument("--json", default="build/compact/checks/targets.json")
     options = parser.parse_args()
 
     if os.path.exists(options.json):

@@ -6,10 +6,10 @@ include = ["signoff/salu.limits.toml", "signoff/salu_bumps_$variant.toml", "sign
 name    = "salu-$variant"
 design  = "design.json"
 
-# The outline: base (release 1.0) or compact (release 1.1), as the make
-# variable OUTLINE chooses: signoff run ... -D variant=compact
+# The outline: compact (release 1.1, the default) or base (release 1.0), as
+# the make variable OUTLINE chooses: signoff run ... -D variant=base
 [vars]
-variant    = "base"
+variant    = "compact"
 unit_views = "build/$variant/salu_unit/views"
 unit_run   = "build/signoff/salu_unit-$variant"
 

@@ -6,10 +6,10 @@ include = "signoff/salu_unit.limits.toml"
 name    = "salu_unit-$variant"
 design  = "designs/salu_unit.json"
 
-# The outline: base (release 1.0) or compact (release 1.1), as the make
-# variable OUTLINE chooses: signoff run ... -D variant=compact
+# The outline: compact (release 1.1, the default) or base (release 1.0), as
+# the make variable OUTLINE chooses: signoff run ... -D variant=base
 [vars]
-variant = "base"
+variant = "compact"
 
 [files]
 synth = "build/$variant/salu_unit/synth/salu_unit.v"
