@@ -399,9 +399,9 @@ pictures: $(U)/4_place.def $(T)/4_place.def
 # committed with this target as their generator.
 readme-picture: $(BUILD)/salu_eco/final/salu.def $(U)/final/salu_unit.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/salu_eco/final/salu.def LAYOUT_PNG=doc/images/salu_layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/salu_eco/final/salu.def LAYOUT_PNG=doc/images/salu_layout_$(OUTLINE).png \
 	    LAYOUT_LEFS=$(U)/views/salu_unit.lef LAYOUT_RESOLUTION=0.7 $(VIEWER) scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(U)/final/salu_unit.def LAYOUT_PNG=doc/images/salu_unit_layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(U)/final/salu_unit.def LAYOUT_PNG=doc/images/salu_unit_layout_$(OUTLINE).png \
 	    LAYOUT_RESOLUTION=0.1 $(VIEWER) scripts/layout_image.tcl
 
 clean-unit:

@@ -79,7 +79,7 @@ layout): the eight banks in one row along the north edge, the logic south
 and west of them, the signal pins on the west edge and the M6 supply
 straps across the whole unit.
 
-.. image:: images/salu_unit_layout.png
+.. image:: images/salu_unit_layout_base.png
    :width: 600
    :alt: routed unit with its eight banks in a row, pins on the west edge and M6 straps
 
@@ -241,7 +241,7 @@ The routed top after its IR ECO is drawn below, beside the unit above: the
 spine on the west, the eight units in one column east of it, and the M9
 supply columns over both.
 
-.. image:: images/salu_layout.png
+.. image:: images/salu_layout_base.png
    :width: 280
    :alt: routed top after its IR ECO
 
@@ -520,3 +520,23 @@ west half 65 um from its nearest column, and nothing is gained. The plan
 kept is VDD first, centred: VDD has 24 bumps (648 feed points), VSS 16
 (432), and the worst place of each net is the spine's west edge at
 mid-height for VSS and unit 3's node for VDD.
+
+5.5 IR ECO of the compact top
+-----------------------------
+
+The compact top has its own ECO script, ``eco/ir_eco_compact.tcl``, which
+places its straps by query: the hot tiles of the run before the ECO, the
+bump columns from the feed points, the unit rows and the free M8 tracks.
+It added 50 M8 and 15 M9 straps and took the top's worst drop from 10.54
+to 7.49 mV on VDD and from 11.25 to 6.89 mV on VSS (runs ct-1 and ce-1).
+The maps before and after, on release 1.0's 10 mV scale, are below; the
+rules, candidates, clock-buffer probe and figures are in *Compact top IR
+ECO*.
+
+.. image:: images/salu_compact_ir_pre_eco.png
+   :width: 420
+   :alt: compact top's static drop before its ECO
+
+.. image:: images/salu_compact_ir_post_eco.png
+   :width: 420
+   :alt: compact top's static drop after its ECO
