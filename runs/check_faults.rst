@@ -190,3 +190,39 @@ The following were not covered by this run.
 - The targets table was run on a bad top DEF and a bad top report. The
   clock-skew row, which reads the flat timing result, was not given a bad
   input of its own.
+
+5. Compact outline (release 1.1)
+================================
+
+The checks added or changed for the compact outline were run on bad inputs
+too. ``make OUTLINE=compact check-faults`` ran every case above and the new
+ones below on the compact outline's development build (commit 67bb00d
+scripts; the unit's placed DEF of cu-1's build, the reports of ct-1 and
+ce-1). It ended with ``17 bad inputs caught, 0 passed or failed for another
+reason``: the 13 cases of section 2 (flat timing among them, on ct-1's top
+parasitics) and these four.
+
+======================  ============================================  ===================================================
+Check                   Bad input                                     First failing line
+======================  ============================================  ===================================================
+floorplan rules         bank 2 moved 24 nm south (``bank-off-track``) ``FAIL bank pins on M4 tracks: 210 of 1680 bank
+                                                                      pins off the M4 tracks``
+floorplan rules         settings with ten units (``top-die-over``)    ``FAIL top die after rounding: 302.40 x 453.60 um
+                                                                      = 137,169 um2, at most 91,700 um2 (compact)``
+ECO targets             both nets' worst places inside a hot spot,    ``VDD worst place g_unit[3].u_unit (161.122,
+                        only VSS's rule listed open                   200.26) outside the hot spots before the ECO
+                        (``eco-open-other``)                          MISSED``, exit 1
+ECO targets             an open rule without its reason               ``ECO-TARGETS FAIL: --open 'VDD': give
+                        (``eco-open-bare``)                           NET:REASON``, exit 2
+======================  ============================================  ===================================================
+
+The comparison of release 1.0's layouts (``make release-1.0-layouts``) was
+seen to fail once on a changed script, outside ``check-faults`` because it
+rebuilds the layouts: in a copy of the checkout with its own build folder,
+the top's placement density changed from 0.5 to 0.52 in
+``flow/salu/place.tcl``, it printed ``DIFFERS`` for the top's and the
+post-ECO top's DEF and GDS, ``2 of 6 layouts equal the recorded ones``, and
+exited with 2. The same target on this checkout prints ``6 of 6``.
+``scripts/spine_demand.py`` was seen to exit 2 on a truncated DEF and on a
+DEF with an unreadable coordinate, and 1 on a floorplan whose spine was set
+to 30 um, under the 38.6 um needed.
