@@ -366,3 +366,16 @@ V8 cuts, unless clock buffers set part of the drop at a hot spot, in which
 case they may be spread with setup, hold and skew met at SS and FF. Setup
 and hold must stay met in every mode at SS and FF, and skew within 100 ps,
 in flat timing across both levels too.
+
+9.3 Outcome
+-----------
+
+The compact outline is built at 136 unit rows: a die of 241.92 x 362.88 um
+(87,788 um2, 23.4% below release 1.0 and 4.3% under the target), units of
+167.184 x 36.72 um (6,139.0 um2) and a spine of 62.688 um, which its
+vertical nets need 38.6 um of. The floor is set by the bank: the outline
+balances at about the bank's height, and a bank row flush with the north
+edge keeps its pins on M4 tracks only at a multiple of 8 rows, the least
+of which above bank and keep-out is 136 (*Labuan-SALU floorplan*, section
+5.2). Release 1.1's figures against every target are in the README and in
+*Release 1.1*.
