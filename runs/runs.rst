@@ -564,3 +564,39 @@ commit with the changes that its record describes.
      - 19,232
      - 87,788 die
      - *Compact top IR ECO*
+   * - r11-u
+     - 67bb00d
+     - salu_unit
+     - release 1.1 build (compact), release run, PASS
+     - +57.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - *Release 1.1*
+   * - r11-t
+     - 67bb00d
+     - salu
+     - release 1.1 build (compact), whole run before the ECO, PASS
+     - +102.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.1*
+   * - r11-e
+     - 67bb00d
+     - salu
+     - release 1.1 build (compact), release run after the ECO, PASS
+     - +101.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.1*
