@@ -310,7 +310,8 @@ The compact-outline rows of the plan's review, C-01 to C-04, each with the
 test or run that covers it on the compact outline. The runs are named in
 *Labuan-SALU runs*: cu-1 (the compact unit's whole run), ct-1 (the compact
 top's whole run before its ECO), ce-1 (the compact top's whole run after
-its ECO).
+its ECO). The release 1.1 build repeated them on byte-identical layouts as
+r11-u, r11-t and r11-e, each ``SIGNOFF PASS`` (*Release 1.1*).
 
 .. list-table::
    :header-rows: 1

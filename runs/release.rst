@@ -1,6 +1,109 @@
 .. ============================================================================
-.. release.rst  --  release 1.0 from one clean build
+.. release.rst  --  releases 1.1 and 1.0, each from one clean build
 .. ============================================================================
+
+===========
+Release 1.1
+===========
+
+Release 1.1 is the compact outline (``OUTLINE=compact``, the default since
+commit 67bb00d). It was built from a clean checkout of commit 67bb00d, with
+``build/`` linked to an empty folder, by one command, ``RELEASE=1 make
+signoff``, with no second command. It rebuilt the unit to GDS and ran its
+whole sign-off as a release run, wrote the unit's views from that run's
+extraction, built the top to GDS and ran its whole sign-off before the ECO,
+ran the compact ECO on the routed top (which reads that run's drop report)
+and its whole sign-off as a release run, wrote the top's views from that
+run's extraction, and ran the project's own checks and ``make handoff``.
+The runs are named r11-u, r11-t and r11-e.
+
+The command ran from 08:05 to 10:20 and printed ``17 passed, 0 failed`` (exit 0). Every layout
+of the build is byte-identical to the development build's (final DEFs of
+the unit, the top and the top after its ECO), whose runs cu-1, ct-1 and
+ce-1 are described in *Compact top IR ECO* and *Labuan-SALU floorplan*,
+section 5.
+
+1.1 Summary
+===========
+
+The table below gives each step with its result and time, as
+``scripts/signoff.sh`` printed them.
+
+===================  ======  ==========================================================
+Step                 Time    Result
+===================  ======  ==========================================================
+unit-layout          68 s    unit to GDS
+unit-signoff         895 s   r11-u, ``SIGNOFF PASS salu_unit-compact``, 29 checks,
+                             release run
+unit-views           7 s     the unit's views from r11-u's extraction
+top-layout           107 s   top to GDS and its bump feed points
+top-signoff          2700 s  r11-t, ``SIGNOFF PASS salu-compact``, 31 checks
+eco-layout           33 s    the compact IR ECO, its GDS and picture
+eco-signoff          2878 s  r11-e, ``SIGNOFF PASS salu-eco-compact``, 32 checks,
+                             release run
+eco-views            21 s    the top's views from r11-e's extraction
+eco-targets          1 s     ``ECO-TARGETS OPEN: 2 open with their reasons, none else
+                             missed`` (drop targets met, hot-spot rule open on both nets)
+flat-timing          376 s   PASS, before the ECO
+flat-timing-eco      440 s   PASS, after the ECO
+targets              16 s    14 of 14 met, before the ECO
+targets-eco          15 s    14 of 14 met, after the ECO
+scan-sim             14 s    PASS, all 36 chains on the final netlists
+reset-sim            10 s    PASS, RTL and final netlists of both levels
+bist-sim             13 s    PASS, every unit on the final netlists
+handoff              528 s   PASS: constraints of every mode load with no unconstrained
+                             port; LEF and GDS pins agree (990 top, 218 unit); views
+                             against flat timing within 10 ps, worst 8.64 ps (SS hold)
+===================  ======  ==========================================================
+
+1.2 Figures
+===========
+
+===============================  ==============================  ===================
+Figure                           Value                           Run
+===============================  ==============================  ===================
+die, unit and top                6,139.0 um2; 87,787.9 um2,      r11-u, r11-e
+                                 aspect 1.5
+unit setup at SS, hold at FF     +57.3 ps, +9.4 ps               r11-u
+top before the ECO               +102.4 ps, +9.5 ps              r11-t
+top after the ECO                +101.8 ps, +9.5 ps              r11-e
+flat setup, hold, after the ECO  +57.3 ps, +9.4 ps               ``flat-timing-eco``
+core clock skew, SS and FF       79.8 ps, 58.2 ps (before the    ``flat-timing-eco``,
+                                 ECO 80.2 ps, 58.1 ps)           ``flat-timing``
+power, steady state              157.56 mW (estimate)            r11-e
+unit power                       16.39 mW (estimate)             r11-u
+drop, unit                       VDD 0.199%, VSS 0.206%          r11-u
+drop, top before the ECO         VDD 1.505% (10.54 mV), VSS      r11-t
+                                 1.608% (11.25 mV)
+drop, top after the ECO          VDD 1.070% (7.49 mV, unit 3),   r11-e
+                                 VSS 0.984% (6.89 mV, spine)
+sum x 1.25 after the ECO         VDD 1.587%, VSS 1.488%          ``targets-eco``
+sum x 1.25 before the ECO        VDD 2.131%, VSS 2.267%          ``targets``
+===============================  ==============================  ===================
+
+Flat setup after the ECO, +57.3 ps, is 3.5 ps under release 1.0's +60.8
+ps. It is the compact unit's own worst register-to-register path (from a
+``u_lane_low.product_low_q`` register to ``result_data``), the same in the
+unit's run r11-u and unchanged by the ECO; the lanes stand west of the bank
+row in the compact unit, and this path, not the bank read (+435 ps at
+global route), sets it. Hold, +9.4 ps, is above release 1.0's +8.5 ps.
+
+1.3 Open, weak and not run
+==========================
+
+* The compact ECO's hot-spot rule is open on both nets (``signoff/pending``,
+  *Compact top IR ECO*, section 5): VDD's worst stays at unit 3's node and
+  VSS's in the spine's west band, both drops far under their targets.
+* DRC ran on the windows that the sign-off command drew: 36 of the unit's
+  68 and 185 of the top's 925 in each top run.
+* Power and drop rest on the register file's stated 1.2 mW and its
+  typical-only timing view.
+* The VSS-first bump plan was not measured, and a 132-row unit with its bank
+  row below the north edge was not built.
+* The saturate and rewrite runs were not run at gate level; the mutant
+  survivors are release 1.0's.
+
+
 
 ===========
 Release 1.0
