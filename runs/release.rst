@@ -105,6 +105,32 @@ global route), sets it. Hold, +9.4 ps, is above release 1.0's +8.5 ps.
 
 
 
+1.4 Excerpts
+============
+
+The verdict lines of the three runs, and some of r11-e's checks, as the
+sign-off command printed them in ``build/signoff/steps-compact/``; the
+last lines of the command's own log follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS salu_unit-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS salu-compact: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS salu-eco-compact: 32 passed; not applicable: antenna, faults
+   PASS  frozen       22 of 22 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 905 s
+   PASS  drc          3 of 3 items passed, 2872 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+           note: static, with ideal supplies: VDD at the 648 points of power.sources; VSS at the 432 points of power.sources
+
+.. code-block:: text
+
+   PASS bist-sim (13 s)
+   PASS handoff (528 s)
+
+   17 passed, 0 failed
+
 ===========
 Release 1.0
 ===========
