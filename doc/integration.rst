@@ -463,3 +463,27 @@ VSS in the spine beside unit 3. After the ECO they are 6.30 mV on VDD at
 unit 2 and 6.19 mV on VSS at unit 1 (run c1-e, the ECO on the clean build
 of b5882af). The release record gives the figures of the release build,
 and *Top IR ECO* the changes and the maps.
+
+9 Revisions
+===========
+
+Release 1.2 adds bit 1 of each unit's ``FOLD`` register, ``SUB_FLOOR``.
+While it is 1, SUB (code 6) gives 0 in a lane whose operand exceeds its old
+value, unsigned, instead of wrapping, so counters that must stop at zero
+(credits, token buckets) can be kept with it. The bit is written with
+``FOLD``, so a write is refused unless the unit is idle. A core reset
+clears it and a ring reset keeps it. With the bit at 0 the block behaves
+exactly as release 1.1 (*Labuan-SALU interface*, sections 3.3 and 5.3).
+
+Release 1.1 and 1.0 read ``FOLD`` bit 1 as 0 and ignore a 1 written there,
+so the release is told by writing ``FOLD`` of an idle unit with bit 1 set
+and reading it back. The write must carry the fold mode in use in bit 0,
+and bit 1 is cleared again afterwards where the floor is not wanted. The table
+below gives the bit read back.
+
+=============  ==========
+Release        Bit 1 read
+=============  ==========
+1.2            1
+1.1 and 1.0    0
+=============  ==========

@@ -193,12 +193,12 @@ pair (unit, folded index). Bank is folded index bits 2 to 0 and row is bits
 9 to 3. The banks are not reset at power-up or by a reset. BIST (section 6)
 leaves every pair at zero, and is how the control plane clears them.
 
-============  ==================================================================
-``FOLD``      Folded index
-============  ==================================================================
-0             ``index[9:0]``
-1             ``index[9:0] ^ index[19:10] ^ index[29:20] ^ {8'b0, index[31:30]}``
-============  ==================================================================
+==============  ==================================================================
+``FOLD`` bit 0  Folded index
+==============  ==================================================================
+0               ``index[9:0]``
+1               ``index[9:0] ^ index[19:10] ^ index[29:20] ^ {8'b0, index[31:30]}``
+==============  ==================================================================
 
 3.2 Operands
 ------------
@@ -249,9 +249,13 @@ Code  Name        New value
 3     MAX         the larger of v and x
 4     SET         x
 5     SCALE       (v[15:0] * x[15:0]) >> SHIFT, 32 bits
-6     SUB         v - x
+6     SUB         v - x, or 0 where x > v while ``SUB_FLOOR``
+                  is 1 (from release 1.2, section 5.3)
 7     CLEAR       0
 ====  ==========  ==========================================
+
+The floor acts on each lane on its own, and ``COND`` and ``RES_OLD`` treat
+the floored value as any other new value.
 
 ``COND`` compares operand A with the old low lane, unsigned: 0 always, 1 when
 A > v_lo, 2 when A < v_lo, 3 when A = v_lo. When the condition fails the pair
@@ -446,8 +450,12 @@ Each unit's registers are listed below. All are in the core domain.
 =============  ======  ====  ========  =======================================
 Register       Addr    R/W   Reset     Contents
 =============  ======  ====  ========  =======================================
-``FOLD``       0x00    RW    0x0       bit 0 fold mode; a write is refused
-                                       unless the unit is idle
+``FOLD``       0x00    RW    0x0       bit 0 fold mode, bit 1 ``SUB_FLOOR``
+                                       (section 3.3, release 1.2); a write
+                                       sets both and is refused unless the
+                                       unit is idle; release 1.1 and 1.0
+                                       read bit 1 as 0 and ignore a 1
+                                       written there
 ``BIST``       0x01    RW    0x0       write bit 0 = 1: start, refused unless
                                        the unit is idle; read: bit 0 running,
                                        bit 1 done, bit 2 fail, bits 5:3
@@ -462,9 +470,10 @@ An access to an address that the node does not have, and a write to a
 read-only register, is refused. A write of ``BIST`` with bit 0 = 0 does
 nothing and is done. ``FOLD`` and a BIST start are refused unless the unit
 is idle, because a fold change orphans table entries and BIST takes the
-bank ports from live traffic. ``INSTR`` and ``XSEL`` may be written at any
-time, but the control plane rewrites only a word that no packet selects and
-then switches ``hdr_instr_sel``.
+bank ports from live traffic. ``SUB_FLOOR`` is written with ``FOLD``, so no
+update is in the unit's pipe when it changes. ``INSTR`` and ``XSEL`` may be
+written at any time, but the control plane rewrites only a word that no
+packet selects and then switches ``hdr_instr_sel``.
 
 6 Memory BIST
 =============

@@ -17,7 +17,8 @@ for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The RTL is frozen at commit d7aeb0a. A later change to it needs a reason
 from a report, a review finding or a failing test, named in its commit
-message and in the runs records.
+message and in the runs records. Release 1.2's change of function is a
+patch applied to a copy, and leaves the frozen RTL as it is (section 10).
 
 The ports, registers and every outcome that verification needs are stated in
 *Labuan-SALU interface*. This document gives the structure, the pipeline, the
@@ -89,7 +90,8 @@ Cycle  Top                                                 Unit
        timestamp compares                                  and the bank read, per-slot index compare
 4      decision, table update                              bank read data, 8-to-1 bank mux
 5      ``dec_*`` on the pins, ``cm_*`` to the units        ALU stage 1 (add, compare, min/max,
-                                                           multiply partial products)
+                                                           multiply partial products), and from
+                                                           release 1.2 the SUB floor (section 10)
 6                                                          ALU stage 2 (scaled product, op select,
                                                            condition, commit), write and result
                                                            registers
@@ -379,3 +381,98 @@ edge keeps its pins on M4 tracks only at a multiple of 8 rows, the least
 of which above bank and keep-out is 136 (*Labuan-SALU floorplan*, section
 5.2). Release 1.1's figures against every target are in the README and in
 *Release 1.1*.
+
+10 Revision SUB_FLOOR (release 1.2)
+===================================
+
+10.1 The change
+---------------
+
+Release 1.2 makes the first change of function, as a metal-only ECO on the
+1.2 base, the compact layout with spare cells (``OUTLINE=spare``, sign-off
+variant ``spare``). Each unit's ``FOLD`` register gains bit 1,
+``SUB_FLOOR``. While it is 1, SUB (code 6) gives 0 in a lane whose operand
+x exceeds its old value v, unsigned, and v - x otherwise. Counters that
+must stop at zero, such as credits and token buckets, need it. With the bit
+at 0 the unit behaves exactly as in release 1.1. The function and the register are
+stated in *Labuan-SALU interface*, sections 3.3 and 5.3.
+
+The sources in ``rtl/`` and ``tb/`` stay as release 1.1 has them, and the
+1.2 base is built from them. The RTL change and the testbench's
+additions are the patches ``eco/sub_floor_rtl.patch`` and
+``eco/sub_floor_bench.patch``, which ``make func-sources`` applies to a
+copy in ``build/func/src``.
+
+In the patched RTL the change sits in each lane's ALU stage 1 (cycle 5 of
+section 3), in the select of the simple value. When ``SUB_FLOOR`` is 1, the
+op is SUB and the old value is below the operand, bit 0 of the op into that
+select is forced to 1. The op then reads as code 7, whose value is 0. The
+compare is the one that MIN and MAX already use. The only register added is
+``SUB_FLOOR`` itself, beside ``FOLD`` bit 0 on the register block's gated
+clock. It is written with ``FOLD`` and only while the unit is idle, so it
+is static for every update in the pipe.
+
+10.2 Spare cells
+----------------
+
+The spare cells of the 1.2 base are described in *Labuan-SALU floorplan*,
+section 6.
+
+10.3 ECO targets
+----------------
+
+Set before the ECO runs. The unit's functional ECO is judged by the
+configuration ``salu_unit-func`` and the top with the changed unit by
+``salu-func``, each with its level's locked limits and a ``[frozen]``
+table.
+
+==================================  ==========================================
+Item                                Target
+==================================  ==========================================
+cells added, removed, moved or      none at the unit (the ECO uses spare cells
+resized                             only), base layers, pins, pin order and
+                                    outline kept
+nets routed again, unit             at most 100 (the patch changes about 40;
+                                    the rest allows for neighbours that the
+                                    router moves)
+top                                 netlist, placement, base layers and wires
+                                    of the 1.2 base after its IR ECO kept
+setup at SS, hold at FF             not negative in every mode, at both levels
+                                    and in flat timing
+hold of the two new scan links      not negative at FF in shift mode
+skew                                within 100 ps, in flat timing
+static drop                         unit and top no higher than the 1.2
+                                    base's figures plus 1% of them, since the
+                                    spares that the patch uses now switch
+==================================  ==========================================
+
+Each lane's stage 1 was measured on release 1.1's routed unit before the
+spare pitch was fixed (run s1-r11, slow corner, the unit's sign-off
+extraction). From the read-data register through the compare to
+``simple_q`` the slack is 102.6 ps in the low lane and 77.7 ps in the high
+lane, and the compare arrives at 751 and 788 ps after the clock edge. Op
+bit 0 arrives at 271 ps and has 507 and 447 ps of slack to ``simple_q``
+through the op decoder. Forced from the compare, op bit 0 would arrive
+about 580 ps later, beyond that slack, so the netlist patch forces the
+decoded SUB select one level later instead, which gives the same function
+(SUB then reads as code 7) and keeps the compare's path about as long as
+that of MIN and MAX.
+
+10.4 Tests
+----------
+
+The testbench patch adds a directed run of the revision, which checks
+these cases:
+
+- SUB with the bit at 1 in both lanes at x = v, x = v + 1, v = 0, x = 0
+  and all ones, under each ``COND`` and both values of ``RES_OLD``
+- SUB with the bit at 0, which still wraps
+- a ``FOLD`` write refused while the unit is busy, which leaves bit 1
+  unchanged, and the read-back of bit 1 after an accepted write
+- a core reset alone clearing the bit, also in mid-traffic, and an update
+  in the first cycle after that reset, which sees the bit at 0
+- a ring reset, which keeps the bit
+
+Every earlier run stays and must pass on the patched sources. Mutants of
+the new logic must each be caught. The directed run and the ``saturate``
+and ``rewrite`` runs are also run on the final netlists of both levels.
