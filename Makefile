@@ -789,6 +789,29 @@ compare-release-1.0:
 	$(PYTHON) scripts/compare_layouts.py --build build/base --digests $(RELEASE_1_0_DIGESTS)
 
 # ----------------------------------------------------------------------------
+# Release 1.1's layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: release-1.1-layouts compare-release-1.1
+
+RELEASE_1_1_DIGESTS := runs/release_1.1_layouts.sha256
+
+# Release 1.1's unit views read the unit's sign-off extraction, and its ECO
+# the top's drop report, so the runs that make them come in between: the
+# unit's whole run, whose power the top counts for each copy only from a
+# whole run, then the top's extraction, power and drop.
+release-1.1-layouts:
+	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row unit-final
+	signoff run signoff/salu_unit.toml -D variant=compact -j 6
+	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row unit-views top-route
+	signoff run signoff/salu.toml -D variant=compact -j 8 --only parasitics,power,ir
+	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row eco
+	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row compare-release-1.1
+
+compare-release-1.1:
+	$(PYTHON) scripts/compare_layouts.py --build build/compact --digests $(RELEASE_1_1_DIGESTS)
+
+# ----------------------------------------------------------------------------
 # Bank arrangements of the compact unit
 # ----------------------------------------------------------------------------
 

@@ -10,7 +10,8 @@ writer stamps the time of writing there, and nothing else differs between
 two writes of the same DEF).
 
     compare_layouts.py --build build/base --digests runs/release_1.0_layouts.sha256
-    compare_layouts.py --build BUILD --write FILE     (records a release's digests)
+    compare_layouts.py --build BUILD --write FILE --release 1.1 --outline compact
+                                                      (records a release's digests)
 
 Exit 0 when every digest matches, 1 when one differs or a layout is missing,
 2 when an input can't be read.
@@ -69,6 +70,8 @@ def main():
     parser.add_argument("--digests", help="recorded digests to compare with")
     parser.add_argument("--write", help="write the build's digests to this file")
     parser.add_argument("--note", default="", help="a line naming the build, written with the digests")
+    parser.add_argument("--release", default="1.0", help="the release, for the digests' header")
+    parser.add_argument("--outline", default="base", help="its outline, for the digests' header")
     args = parser.parse_args()
     if bool(args.digests) == bool(args.write):
         parser.error("give one of --digests and --write")
@@ -86,7 +89,7 @@ def main():
 
     if args.write:
         with open(args.write, "w") as out:
-            out.write("# Digests of release 1.0's final layouts (outline base): DEF bytes, and GDS bytes\n")
+            out.write(f"# Digests of release {args.release}'s final layouts (outline {args.outline}): DEF bytes, and GDS bytes\n")
             out.write("# with the record dates zeroed. Written by scripts/compare_layouts.py --write.\n")
             if args.note:
                 out.write(f"# {args.note}\n")
