@@ -8,11 +8,18 @@ THREADS := 4
 # still built by OUTLINE=base). Each outline builds in a folder of its own,
 # and the sign-off configurations take it as their variant, so that runs
 # and records keep the two apart.
-OUTLINES := base compact
+OUTLINES := base compact spare
 OUTLINE  ?= compact
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is one of: $(OUTLINES))
 endif
+# The 1.2 base (spare) is the compact outline with spare cells, placed by a
+# stage of their own between the supply grid and placement.
+GEOMETRY_base    := base
+GEOMETRY_compact := compact
+GEOMETRY_spare   := compact
+GEOMETRY := $(GEOMETRY_$(OUTLINE))
+SPARES   := $(filter spare,$(OUTLINE))
 # The compact unit's other bank arrangement, built apart for comparison at
 # global route: UNIT_BANKS=rotated.
 UNIT_BANKS ?= row
@@ -27,7 +34,7 @@ include model/model.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_ROOT    := $(CURDIR)
-export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_OUTLINE := $(GEOMETRY)
 export FLOW_UNIT_BANKS := $(UNIT_BANKS)
 
 .DELETE_ON_ERROR:
@@ -79,7 +86,7 @@ export FLOW_CELL_LIBS  := $(CELL_LIBS)
 export FLOW_MACRO_LIB  := $(MACRO_LIB)
 export FLOW_DONT_USE   := $(DONT_USE)
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(filter-out flow/common/spares.tcl,$(wildcard flow/common/*.tcl)))
 PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(OUTLINE) $(UNIT_BANKS) $(CELL_LIBS) $(DONT_USE)
 
 # ----------------------------------------------------------------------------
@@ -149,11 +156,20 @@ $(U)/stamp/power: $(U)/2_floorplan.odb FORCE
 $(U)/3_power.odb: $(U)/stamp/power
 	$(call pnr_stage,salu_unit,power,$(U)/2_floorplan.odb)
 
-$(U)/stamp/place: $(U)/3_power.odb FORCE
+# Spare cells, fixed before global placement (the 1.2 base only).
+$(U)/stamp/spares: $(U)/3_power.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/spares.tcl flow/common/spares.tcl,$(PNR_VALUES))
+
+$(U)/3_1_spares.odb: $(U)/stamp/spares
+	$(call pnr_stage,salu_unit,spares,$(U)/3_power.odb)
+
+UNIT_PLACE_INPUT := $(if $(SPARES),$(U)/3_1_spares.odb,$(U)/3_power.odb)
+
+$(U)/stamp/place: $(UNIT_PLACE_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/place.tcl flow/scan/stitch.tcl,$(PNR_VALUES))
 
 $(U)/4_place.odb: $(U)/stamp/place
-	$(call pnr_stage,salu_unit,place,$(U)/3_power.odb)
+	$(call pnr_stage,salu_unit,place,$(UNIT_PLACE_INPUT))
 
 $(U)/stamp/clock: $(U)/4_place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/clock.tcl,$(PNR_VALUES) $(FAST_LIBS))
@@ -205,6 +221,7 @@ $(U)/final/salu_unit.png: $(U)/final/salu_unit.def
 # the top: make unit-final, the unit's sign-off run, then make unit-views.
 UNIT_VIEW_SPEF_base    :=
 UNIT_VIEW_SPEF_compact := $(RUNS)/salu_unit-$(OUTLINE)/parasitics/SS.spef
+UNIT_VIEW_SPEF_spare   := $(UNIT_VIEW_SPEF_compact)
 UNIT_VIEW_SPEF         := $(UNIT_VIEW_SPEF_$(OUTLINE))
 
 .PHONY: unit-final unit-views
@@ -241,9 +258,13 @@ $(U)/6_1_global_route.odb: ;
 unit-early: $(U)/4_place.def
 	signoff run $(SIGNOFF_UNIT) $(VARIANT) --early $(U)/4_place.def
 
+# The 1.2 base's spares are held to their own rules (spares.json); a layout
+# of another outline must hold none.
+FLOORPLAN_SPARES = $(if $(SPARES),--spares $(U)/spares.json)
+
 check-floorplan: $(U)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(U)/4_place.def --settings $(U)/floorplan.json \
-	    --chains $(U)/scan/chains.json
+	    --chains $(U)/scan/chains.json $(FLOORPLAN_SPARES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -253,7 +274,7 @@ check-floorplan: $(U)/4_place.def
 # rules, and an equivalence proof of the placed netlist.
 ci-flow: $(U)/checks.txt $(U)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(U)/4_place.def --settings $(U)/floorplan.json \
-	    --chains $(U)/scan/chains.json
+	    --chains $(U)/scan/chains.json $(FLOORPLAN_SPARES)
 	$(EQUIV) salu_unit $(U)/4_place.v "$(RTL_FILES)" $(U)/equiv
 
 $(U)/checks.txt: $(U)/4_place.odb FORCE
@@ -300,11 +321,19 @@ $(T)/stamp/power: $(T)/2_floorplan.odb FORCE
 $(T)/3_power.odb: $(T)/stamp/power
 	$(call pnr_stage,salu,power,$(T)/2_floorplan.odb)
 
-$(T)/stamp/place: $(T)/3_power.odb FORCE
+$(T)/stamp/spares: $(T)/3_power.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/spares.tcl flow/common/spares.tcl,$(PNR_VALUES))
+
+$(T)/3_1_spares.odb: $(T)/stamp/spares
+	$(call pnr_stage,salu,spares,$(T)/3_power.odb)
+
+TOP_PLACE_INPUT := $(if $(SPARES),$(T)/3_1_spares.odb,$(T)/3_power.odb)
+
+$(T)/stamp/place: $(TOP_PLACE_INPUT) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/setup.tcl flow/salu/place.tcl flow/scan/stitch.tcl,$(PNR_VALUES))
 
 $(T)/4_place.odb: $(T)/stamp/place
-	$(call pnr_stage,salu,place,$(T)/3_power.odb)
+	$(call pnr_stage,salu,place,$(TOP_PLACE_INPUT))
 
 $(T)/%.def: $(T)/%.odb ;
 
@@ -422,11 +451,19 @@ FORCE:
 # Each outline has its own ECO script: release 1.0's stays as it was signed
 # off, and the compact outline's finds its places by query.
 EC := $(BUILD)/salu_eco
+
+# Revision SUB_FLOOR on the 1.2 base: the unit after its functional ECO and
+# the top with it, and the patched copy of the sources.
+FE       := $(BUILD)/salu_unit_func
+FT       := $(BUILD)/salu_func
+FUNC_SRC := build/func/src
 ECO_SCRIPT_base    := eco/ir_eco.tcl
 ECO_SCRIPT_compact := eco/ir_eco_compact.tcl
+ECO_SCRIPT_spare   := eco/ir_eco_compact.tcl
 ECO_SCRIPT  := $(ECO_SCRIPT_$(OUTLINE))
 ECO_LIBRARY_base    := eco/straps.tcl
 ECO_LIBRARY_compact := eco/compact_straps.tcl eco/eco_checks.tcl
+ECO_LIBRARY_spare   := $(ECO_LIBRARY_compact)
 ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_LIBRARY_$(OUTLINE))
 
 # The compact ECO reads the drop report of the top's own sign-off run before
@@ -436,6 +473,8 @@ ECO_DROP          := $(RUNS)/salu-$(OUTLINE)/ir
 ECO_INPUTS_base   :=
 ECO_INPUTS_compact = $(ECO_DROP)/VDD.voltage.csv $(ECO_DROP)/VSS.voltage.csv $(BUMPS)
 ECO_SETTINGS_compact = FLOW_ECO_DROP=$(ECO_DROP) FLOW_ECO_SOURCES=$(BUMPS) FLOW_ECO_TARGET=0.25
+ECO_INPUTS_spare     = $(ECO_INPUTS_compact)
+ECO_SETTINGS_spare   = $(ECO_SETTINGS_compact)
 ECO_INPUTS   = $(ECO_INPUTS_$(OUTLINE))
 ECO_SETTINGS = $(ECO_SETTINGS_$(OUTLINE))
 
@@ -522,15 +561,20 @@ include tools/sim.mk
 # no byte-code cache beside scripts/simulation.py
 export PYTHONDONTWRITEBYTECODE := 1
 
+# The final design. On the 1.2 base it holds the unit after revision
+# SUB_FLOOR, with that ECO's chain report and the patched sources.
 SIM_DIR     := $(BUILD)/sim
 CELL_MODELS := $(SIM_DIR)/cells/files.f
 MACRO_MODEL := macros/fakeregfile_128x64.v
-TOP_RTL     := $(filter-out rtl/salu_unit%.v rtl/salu_bank.v,$(RTL_FILES))
-UNIT_FINAL  := $(U)/final/salu_unit.v
+FINAL_UNIT  := $(if $(SPARES),$(FE),$(U))
+UNIT_FINAL  := $(FINAL_UNIT)/final/salu_unit.v
+UNIT_CHAINS := $(FINAL_UNIT)/scan/chains.json
 TOP_FINAL   := $(T)/final/salu.v
+SIM_RTL     := $(if $(SPARES),$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)),$(RTL_FILES))
+TOP_RTL     := $(filter-out %/salu_unit%.v %/salu_bank.v,$(SIM_RTL))
 
 $(U)/4_place.v: $(U)/4_place.odb ;
-$(UNIT_FINAL): $(U)/final/salu_unit.odb ;
+$(U)/final/salu_unit.v: $(U)/final/salu_unit.odb ;
 $(T)/4_place.v: $(T)/4_place.odb ;
 
 # $(call cell_models,netlists): aliases of the L and SL cells, checked against the netlists
@@ -545,20 +589,20 @@ scan-sim: $(U)/4_place.v $(UNIT_FINAL) $(TOP_FINAL)
 	$(call cell_models,$^)
 	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(U)/4_place.v --unit-chains $(U)/scan/chains.json \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_place
-	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(UNIT_FINAL) --unit-chains $(U)/scan/chains.json \
+	$(PYTHON) scripts/scan_sim.py --level unit --netlist $(UNIT_FINAL) --unit-chains $(UNIT_CHAINS) \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_unit_final
 	$(PYTHON) scripts/scan_sim.py --level top --netlist $(UNIT_FINAL) --netlist $(TOP_FINAL) \
-	    --unit-chains $(U)/scan/chains.json --top-chains $(T)/scan/chains.json \
+	    --unit-chains $(UNIT_CHAINS) --top-chains $(T)/scan/chains.json \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/scan_top_final
 
 # Four states from X: RTL and final netlist of the unit, then of the top.
 reset-sim: $(UNIT_FINAL) $(TOP_FINAL)
 	$(call cell_models,$^)
-	$(PYTHON) scripts/reset_sim.py --level unit $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
+	$(PYTHON) scripts/reset_sim.py --level unit $(call sim_sources,$(SIM_RTL)) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_rtl
 	$(PYTHON) scripts/reset_sim.py --level unit --netlist --source $(UNIT_FINAL) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_unit_final
-	$(PYTHON) scripts/reset_sim.py --level top $(call sim_sources,$(RTL_FILES)) --cells $(CELL_MODELS) \
+	$(PYTHON) scripts/reset_sim.py --level top $(call sim_sources,$(SIM_RTL)) --cells $(CELL_MODELS) \
 	    --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_rtl
 	$(PYTHON) scripts/reset_sim.py --level top --netlist --source $(UNIT_FINAL) --source $(TOP_FINAL) \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/reset_top_final
@@ -583,9 +627,10 @@ CHECKS  := $(BUILD)/checks
 SO_UNIT := $(RUNS)/salu_unit-$(OUTLINE)
 SO_TOP  := $(RUNS)/salu-$(OUTLINE)
 
-FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
+FLAT_TIMING_WITH = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
 	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
-	--unit-netlist $(SO_UNIT)/layout/final.v --unit-parasitics $(SO_UNIT)/parasitics
+	--unit-netlist $(1)/layout/final.v --unit-parasitics $(1)/parasitics
+FLAT_TIMING = $(call FLAT_TIMING_WITH,$(SO_UNIT))
 
 # Both levels' netlists and parasitics as the sign-off runs extracted them.
 # The checks read built results only and never start a build.
@@ -619,6 +664,23 @@ targets-eco:
 	    --unit-lef $(U)/views/salu_unit.lef --unit-signoff $(SO_UNIT)/report.json \
 	    --top-signoff $(SO_ECO)/report.json --flat-timing $(CHECKS)/flat_timing_eco.json \
 	    --json $(CHECKS)/targets_eco.json
+
+.PHONY: flat-timing-func targets-func
+
+# The final design of the 1.2 base: the top after its IR ECO with the unit
+# after revision SUB_FLOOR, from those two runs (salu-func, salu_unit-func).
+flat-timing-func:
+	@mkdir -p $(CHECKS)
+	$(call FLAT_TIMING_WITH,$(SO_FUNC_UNIT)) --top-netlist $(SO_FUNC_TOP)/layout/final.v \
+	    --top-parasitics $(SO_FUNC_TOP)/parasitics \
+	    --work $(CHECKS)/flat_timing_func --json $(CHECKS)/flat_timing_func.json --report $(CHECKS)/flat_timing_func.txt
+
+targets-func:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/targets.py --unit-def $(FE)/final/salu_unit.def --top-def $(EC)/final/salu.def \
+	    --unit-lef $(FE)/views/salu_unit.lef --unit-signoff $(SO_FUNC_UNIT)/report.json \
+	    --top-signoff $(SO_FUNC_TOP)/report.json --flat-timing $(CHECKS)/flat_timing_func.json \
+	    --json $(CHECKS)/targets_func.json
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
@@ -679,18 +741,36 @@ TCLSH          ?= tclsh
 
 # The top after its IR ECO: final layout, views, the sign-off run of that
 # layout and the checks made on it.
+# On the 1.2 base, the final design is the top after its IR ECO with the
+# unit after revision SUB_FLOOR: the top's GDS merged with that unit's, the
+# views and runs of both.
 HANDOFF_TOP_FINAL   ?= $(EC)/final
-HANDOFF_TOP_VIEWS   ?= $(EC)/views
-HANDOFF_TOP_SIGNOFF ?= $(SO_ECO)
-HANDOFF_TARGETS     ?= $(CHECKS)/targets_eco.json
-HANDOFF_FLAT_TIMING ?= $(CHECKS)/flat_timing_eco.json
+ifeq ($(SPARES),)
+HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_FINAL)/salu.gds
+HANDOFF_TOP_VIEWS    ?= $(EC)/views
+HANDOFF_TOP_SIGNOFF  ?= $(SO_ECO)
+HANDOFF_UNIT_FINAL   ?= $(U)/final
+HANDOFF_UNIT_VIEWS   ?= $(U)/views
+HANDOFF_UNIT_SIGNOFF ?= $(SO_UNIT)
+HANDOFF_TARGETS      ?= $(CHECKS)/targets_eco.json
+HANDOFF_FLAT_TIMING  ?= $(CHECKS)/flat_timing_eco.json
+else
+HANDOFF_TOP_GDS      ?= $(FT)/final/salu.gds
+HANDOFF_TOP_VIEWS    ?= $(FT)/views
+HANDOFF_TOP_SIGNOFF  ?= $(SO_FUNC_TOP)
+HANDOFF_UNIT_FINAL   ?= $(FE)/final
+HANDOFF_UNIT_VIEWS   ?= $(FE)/views
+HANDOFF_UNIT_SIGNOFF ?= $(SO_FUNC_UNIT)
+HANDOFF_TARGETS      ?= $(CHECKS)/targets_func.json
+HANDOFF_FLAT_TIMING  ?= $(CHECKS)/flat_timing_func.json
+endif
 
-HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL)/,salu.gds salu.v salu.def) \
+HANDOFF_INPUTS  = $(HANDOFF_TOP_GDS) $(addprefix $(HANDOFF_TOP_FINAL)/,salu.v salu.def) \
 	$(addprefix $(HANDOFF_TOP_VIEWS)/,salu.lef salu_slow.lib salu_typical.lib salu_fast.lib) \
 	$(addprefix $(HANDOFF_TOP_SIGNOFF)/,layout/final.def parasitics/SS.spef) \
-	$(addprefix $(U)/final/,salu_unit.gds salu_unit.v salu_unit.def) \
-	$(addprefix $(U)/views/,salu_unit.lef salu_unit_slow.lib salu_unit_typical.lib salu_unit_fast.lib) \
-	$(addprefix $(SO_UNIT)/,layout/final.def parasitics/SS.spef) \
+	$(addprefix $(HANDOFF_UNIT_FINAL)/,salu_unit.gds salu_unit.v salu_unit.def) \
+	$(addprefix $(HANDOFF_UNIT_VIEWS)/,salu_unit.lef salu_unit_slow.lib salu_unit_typical.lib salu_unit_fast.lib) \
+	$(addprefix $(HANDOFF_UNIT_SIGNOFF)/,layout/final.def parasitics/SS.spef) \
 	$(MACRO_LIB) $(HANDOFF_TARGETS) $(HANDOFF_FLAT_TIMING)
 
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --sta $(STA) --threads $(THREADS)
@@ -706,17 +786,17 @@ handoff:
 	@missing=$$(for file in $(HANDOFF_INPUTS); do test -f $$file || echo $$file; done); \
 	if [ -n "$$missing" ]; then echo "handoff: missing built results:" $$missing; exit 1; fi
 	cmp $(HANDOFF_TOP_FINAL)/salu.def $(HANDOFF_TOP_SIGNOFF)/layout/final.def
-	cmp $(U)/final/salu_unit.def $(SO_UNIT)/layout/final.def
+	cmp $(HANDOFF_UNIT_FINAL)/salu_unit.def $(HANDOFF_UNIT_SIGNOFF)/layout/final.def
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF)/salu $(HANDOFF)/salu_unit $(HANDOFF_CHECKS)
-	cp $(addprefix $(HANDOFF_TOP_FINAL)/,salu.gds salu.v) \
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_FINAL)/salu.v \
 	    $(addprefix $(HANDOFF_TOP_VIEWS)/,salu.lef salu_slow.lib salu_typical.lib salu_fast.lib) \
 	    flow/salu/pin_order.txt $(HANDOFF)/salu/
 	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/salu/salu.spef
-	cp $(addprefix $(U)/final/,salu_unit.gds salu_unit.v) \
-	    $(addprefix $(U)/views/,salu_unit.lef salu_unit_slow.lib salu_unit_typical.lib salu_unit_fast.lib) \
+	cp $(addprefix $(HANDOFF_UNIT_FINAL)/,salu_unit.gds salu_unit.v) \
+	    $(addprefix $(HANDOFF_UNIT_VIEWS)/,salu_unit.lef salu_unit_slow.lib salu_unit_typical.lib salu_unit_fast.lib) \
 	    $(HANDOFF)/salu_unit/
-	cp $(SO_UNIT)/parasitics/SS.spef $(HANDOFF)/salu_unit/salu_unit.spef
+	cp $(HANDOFF_UNIT_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/salu_unit/salu_unit.spef
 	for mode in $(HANDOFF_MODES); do \
 	    $(TCLSH) scripts/handoff_sdc.tcl constraints/salu_$$mode.sdc $(HANDOFF)/salu/salu_$$mode.sdc && \
 	    $(TCLSH) scripts/handoff_sdc.tcl constraints/salu_unit_$$mode.sdc $(HANDOFF)/salu_unit/salu_unit_$$mode.sdc \
@@ -828,3 +908,217 @@ bank-arrangement-pictures:
 	        LAYOUT_PNG=doc/images/salu_unit_compact_$$banks.png LAYOUT_RESOLUTION=0.08 \
 	        $(VIEWER) scripts/layout_image.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): patched copies of the sources
+# ----------------------------------------------------------------------------
+
+.PHONY: func-sources
+
+# rtl/ and tb/ stay as release 1.1 has them. The revision's RTL change and
+# the bench's additions are patches in eco/, applied here to a copy that
+# the functional ECO's configurations and checks read.
+FUNC_PATCHES := eco/sub_floor_rtl.patch eco/sub_floor_bench.patch
+
+func-sources:
+	rm -rf $(FUNC_SRC).new
+	mkdir -p $(FUNC_SRC).new
+	cp -r rtl tb $(FUNC_SRC).new/
+	for patch in $(FUNC_PATCHES); do \
+	    patch -p0 -d $(FUNC_SRC).new --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	rm -rf $(FUNC_SRC)
+	mv $(FUNC_SRC).new $(FUNC_SRC)
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): synthesis of the patched sources
+# ----------------------------------------------------------------------------
+
+# The functional ECO's equivalence check compares its netlist with the
+# patched RTL's synthesis, made as the base's with the same script and
+# settings.
+FUNC_BUILD := build/func
+FU_SYNTH   := $(FUNC_BUILD)/salu_unit
+
+.PHONY: func-synth
+func-synth: $(FU_SYNTH)/synth/salu_unit.v
+
+$(FU_SYNTH)/stamp/synth: $(MACRO_LIB) FORCE
+	$(call stamp,$(RTL_FILES) eco/sub_floor_rtl.patch $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
+
+$(FU_SYNTH)/synth/salu_unit.v: $(FU_SYNTH)/stamp/synth
+	$(MAKE) --no-print-directory func-sources
+	@mkdir -p $(FU_SYNTH)/synth $(FU_SYNTH)/logs
+	@echo "== salu_unit synth (patched)"
+	SYNTH_TOP=salu_unit SYNTH_OUT_DIR=$(FU_SYNTH)/synth SYNTH_RTL="$(sort $(wildcard $(FUNC_SRC)/rtl/*.v))" SYNTH_BLACKBOX= \
+	SYNTH_SDC=$(UNIT_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTH) > $(FU_SYNTH)/logs/synth.log 2>&1 || { tail -30 $(FU_SYNTH)/logs/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): the unit's metal-only ECO
+# ----------------------------------------------------------------------------
+
+# On the 1.2 base's routed unit only (OUTLINE=spare). The script reads the
+# base's sign-off extraction for the arrivals by which it chooses nets, and
+# the base's chain report, which it rewrites with the new flop.
+FUNC_ECO_SCRIPTS := eco/sub_floor_eco.tcl eco/sub_floor_trace.tcl
+FUNC_ECO_SPEF    := $(SO_UNIT)/parasitics/SS.spef
+
+.PHONY: func-eco func-eco-views
+func-eco: $(FE)/final/salu_unit.def $(FE)/final/salu_unit.gds $(FE)/final/salu_unit.png
+
+$(FE)/stamp/eco: $(U)/final/salu_unit.odb $(FUNC_ECO_SPEF) $(U)/scan/chains.json FORCE
+	@test -n "$(SPARES)" || { echo "the functional ECO needs the 1.2 base: OUTLINE=spare"; exit 1; }
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl $(FUNC_ECO_SCRIPTS),$(PNR_VALUES))
+
+$(FE)/final/salu_unit.odb: $(FE)/stamp/eco
+	@mkdir -p $(@D) $(FE)/logs; echo "== salu_unit functional eco"; start=$$(date +%s); \
+	FLOW_DESIGN=salu_unit FLOW_INPUT=$(U)/final/salu_unit.odb FLOW_OUTPUT=$@ FLOW_BUILD=$(FE) FLOW_SDC=$(SDC_salu_unit) \
+	FLOW_SPEF=$(FUNC_ECO_SPEF) FLOW_CHAINS=$(U)/scan/chains.json \
+	$(PNR) eco/sub_floor_eco.tcl > $(FE)/logs/eco.log 2>&1 || { tail -30 $(FE)/logs/eco.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" >> $(FE)/logs/times.txt
+
+$(FE)/final/salu_unit.def $(FE)/final/salu_unit.v $(FE)/scan/chains.json: $(FE)/final/salu_unit.odb ;
+
+$(FE)/final/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(UNIT_GDS_LEFS) --reference-dir $(@D)
+
+$(FE)/final/salu_unit.gds: $(FE)/final/salu_unit.def $(FE)/final/klayout.lyt
+	@echo "== salu_unit functional eco gds"
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=salu_unit -rd in_def=$< \
+	    -rd in_files="$(UNIT_GDS_CELLS)" -rd seal_file= -rd out_file=$(@D)/partial.gds \
+	    -rd tech_file=$(FE)/final/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FE)/logs/gds.log 2>&1 || { tail -30 $(FE)/logs/gds.log; exit 1; }
+	mv $(@D)/partial.gds $@
+
+$(FE)/final/salu_unit.png: $(FE)/final/salu_unit.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.1 $(VIEWER) scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Stage 1 of the lanes through the compare
+# ----------------------------------------------------------------------------
+
+.PHONY: stage1-slack
+
+# Each lane's slack from the read-data register through its compare to
+# simple_q, at the slow corner with the unit's sign-off extraction, on the
+# routed unit of the outline (release 1.1's: OUTLINE=compact).
+stage1-slack:
+	@mkdir -p $(CHECKS)
+	FLOW_DESIGN=salu_unit FLOW_INPUT=$(U)/final/salu_unit.odb FLOW_OUTPUT=$(CHECKS)/stage1_slack.txt \
+	FLOW_BUILD=$(CHECKS)/stage1 FLOW_SDC=$(SDC_salu_unit) FLOW_SPEF=$(SO_UNIT)/parasitics/SS.spef \
+	$(PNR) eco/stage1_slack.tcl > $(CHECKS)/stage1_slack.log 2>&1 || { tail -30 $(CHECKS)/stage1_slack.log; exit 1; }
+	@sed -n '1,6p' $(CHECKS)/stage1_slack.txt
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): views of the revised unit, and the top
+# ----------------------------------------------------------------------------
+
+# The unit's views read the extraction of its own functional-ECO run
+# (salu_unit-func), one corner a session, as the base's do.
+SO_FUNC_UNIT   := $(RUNS)/salu_unit-func
+SO_FUNC_TOP    := $(RUNS)/salu-func
+FUNC_VIEW_SPEF := $(SO_FUNC_UNIT)/parasitics/SS.spef
+
+func-eco-views: $(FE)/views/salu_unit.lef $(FE)/views/salu_unit.gds
+
+$(FE)/stamp/views: $(FE)/final/salu_unit.odb $(FUNC_VIEW_SPEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
+
+$(FE)/views/salu_unit.lef: $(FE)/stamp/views
+	$(call pnr_stage,salu_unit,abstract,$(FE)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(FUNC_VIEW_SPEF),abstract_slow)
+	$(call pnr_stage,salu_unit,abstract,$(FE)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_VIEW_SPEF=$(FUNC_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu_unit,abstract,$(FE)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(FUNC_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+
+$(FE)/views/salu_unit.gds: $(FE)/final/salu_unit.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top keeps the 1.2 base's layout after its IR ECO. Its GDS is merged
+# again with the revised unit's, and its views are written with the revised
+# unit's views from the extraction of its own run (salu-func).
+.PHONY: func-top func-top-views
+func-top: $(FT)/final/salu.gds
+
+$(FT)/final/salu.gds: $(EC)/final/salu.def $(T)/final/klayout.lyt $(FE)/final/salu_unit.gds
+	@mkdir -p $(@D) $(FT)/logs
+	@echo "== salu gds with the revised unit"
+	@GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=salu -rd in_def=$< \
+	    -rd in_files="$(UNIT_GDS_CELLS) $(FE)/final/salu_unit.gds" -rd seal_file= -rd out_file=$(@D)/partial.gds \
+	    -rd tech_file=$(T)/final/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FT)/logs/gds.log 2>&1 || { tail -30 $(FT)/logs/gds.log; exit 1; }
+	mv $(@D)/partial.gds $@
+
+FUNC_TOP_VIEW_SPEF := $(SO_FUNC_TOP)/parasitics/SS.spef
+
+func-top-views: $(FT)/views/salu.lef
+
+$(FT)/stamp/views: $(EC)/final/salu.odb $(FE)/views/salu_unit.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FUNC_TOP_VIEW_SPEF) $(FE)/views/salu_unit_slow.lib $(FE)/views/salu_unit_typical.lib $(FE)/views/salu_unit_fast.lib $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
+
+$(FT)/views/salu.lef: $(FT)/stamp/views
+	$(call pnr_stage,salu,abstract,$(EC)/final/salu.odb,FLOW_UNIT_BUILD=$(CURDIR)/$(FE) FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(FUNC_TOP_VIEW_SPEF),abstract_slow)
+	$(call pnr_stage,salu,abstract,$(EC)/final/salu.odb,FLOW_UNIT_BUILD=$(CURDIR)/$(FE) FLOW_VIEW_CORNER=typical FLOW_VIEW_SPEF=$(FUNC_TOP_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu,abstract,$(EC)/final/salu.odb,FLOW_UNIT_BUILD=$(CURDIR)/$(FE) FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(FUNC_TOP_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): directed runs at gate level
+# ----------------------------------------------------------------------------
+
+.PHONY: gate-runs
+
+# The revision's directed run and the saturate and rewrite runs, with the
+# final unit netlist in the top's patched RTL, then with the final top.
+GATE_TESTS   := --test "sub_floor +seed=9" --test saturate --test "rewrite +seed=8"
+FUNC_TOP_RTL := $(filter-out %/salu_unit%.v %/salu_bank.v,$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)))
+GATE_UNIT    ?= $(UNIT_FINAL)
+GATE_TOP     ?= $(TOP_FINAL)
+
+gate-runs: func-sources
+	$(call cell_models,$(GATE_UNIT) $(GATE_TOP))
+	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) $(call sim_sources,$(FUNC_TOP_RTL) $(GATE_UNIT)) \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/gate_runs_final
+	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) --top-netlist $(call sim_sources,$(GATE_UNIT) $(GATE_TOP)) \
+	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/gate_runs_top_final
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): stage 1 and scan links before and after
+# ----------------------------------------------------------------------------
+
+.PHONY: sub-floor-timing
+
+# Setup of each lane's stage 1 at SS in function, and hold of the scan
+# links around the new flop at FF in shift mode, on the 1.2 base and on the
+# ECO, each with its own sign-off extraction.
+SUB_FLOOR_TIMING := $(CHECKS)/sub_floor_timing.txt
+
+# $(call sub_floor_timing,label,database,run,check,sdc,spef corner,libraries)
+sub_floor_timing = FLOW_DESIGN=salu_unit FLOW_INPUT=$(2) FLOW_OUTPUT=$(SUB_FLOOR_TIMING) FLOW_BUILD=$(CHECKS)/sub_floor \
+	FLOW_SDC=$(5) FLOW_SPEF=$(3)/parasitics/$(6).spef FLOW_CHECK=$(4) FLOW_LABEL=$(1) FLOW_CHAINS=$(FE)/scan/chains.json \
+	FLOW_CELL_LIBS="$(7)" $(PNR) eco/sub_floor_timing.tcl >> $(CHECKS)/sub_floor_timing.log 2>&1 \
+	|| { tail -30 $(CHECKS)/sub_floor_timing.log; exit 1; }
+
+sub-floor-timing:
+	@mkdir -p $(CHECKS)/sub_floor
+	@rm -f $(SUB_FLOOR_TIMING) $(CHECKS)/sub_floor_timing.log
+	$(call sub_floor_timing,base,$(U)/final/salu_unit.odb,$(SO_UNIT),setup,constraints/salu_unit_func.sdc,SS,$(CELL_LIBS))
+	$(call sub_floor_timing,revision,$(FE)/final/salu_unit.odb,$(SO_FUNC_UNIT),setup,constraints/salu_unit_func.sdc,SS,$(CELL_LIBS))
+	$(call sub_floor_timing,base,$(U)/final/salu_unit.odb,$(SO_UNIT),hold,constraints/salu_unit_shift.sdc,FF,$(FAST_LIBS))
+	$(call sub_floor_timing,revision,$(FE)/final/salu_unit.odb,$(SO_FUNC_UNIT),hold,constraints/salu_unit_shift.sdc,FF,$(FAST_LIBS))
+	@cat $(SUB_FLOOR_TIMING)
+
+# ----------------------------------------------------------------------------
+# Pictures of the spare cells
+# ----------------------------------------------------------------------------
+
+.PHONY: spare-pictures
+
+# The 1.2 base unit with its spares, and the revised unit with the spares
+# that the ECO took, committed with this target as their generator.
+spare-pictures:
+	@mkdir -p doc/images
+	$(PYTHON) scripts/spare_map.py $(U)/final/salu_unit.def doc/images/salu_unit_spares.png --scale 6
+	$(PYTHON) scripts/spare_map.py $(FE)/final/salu_unit.def doc/images/salu_unit_spares_used.png --scale 6 \
+	    --used $$(grep -o '^spare_g[0-9]*_[a-z0-9_]*' $(FE)/reports/eco_patch.txt)

@@ -540,3 +540,76 @@ ECO*.
 .. image:: images/salu_compact_ir_post_eco.png
    :width: 420
    :alt: compact top's static drop after its ECO
+
+6 Spare cells (release 1.2 base)
+================================
+
+The 1.2 base is the compact outline with spare cells, so that a change of
+function can be made in metal on a block that is placed 48 times. It is
+built with ``OUTLINE=spare`` from the unchanged RTL, and differs from
+release 1.1 only by the spares and what placement and routing make of them.
+
+6.1 Groups
+----------
+
+Spares stand in groups of 13 cells and a tie cell. The gates are SLVT, so
+that a patch on a setup path costs least, and the flops are the design's
+own scan flop. The table below lists a group.
+
+=========================  ======  ===========================================
+Cell                       Count   Use
+=========================  ======  ===========================================
+INVx1, INVx3               1 each  inversion, drive of a moved select
+BUFx2, BUFx4               1 each  drive and repair of a patched net
+NAND2x1, NOR2x1            1 each  gating, enables
+AND2x2, OR2x2              1 each  gating, read-back
+AOI22x1, OAI21x1           1 each  a select and a force in one level
+XOR2x1                     1       compare, parity
+SDFHx1 (LVT)               2       a new register bit
+TIELOx1 (LVT)              1       ties every input of the group
+=========================  ======  ===========================================
+
+6.2 Count and places
+--------------------
+
+A stage of its own (``3_1_spares``) puts the groups in after the supply
+grid and before global placement, as fixed cells named ``spare_gNN_*``.
+The count is 1.5% of the logic cells that the final netlist is expected
+to hold, the netlist's cells at that stage grown by the 1.24 of the
+floorplan's allowance. The logic area is found by query as the core west
+of the westmost macro less the 1.08 um keep-out, and the groups stand on a
+regular grid over it, in columns and rows in the area's proportion.
+
+=========  ===========  ======  ==========  ===================  ==========================
+Level      Logic cells  Groups  Spares      Grid, pitch          Area
+=========  ===========  ======  ==========  ===================  ==========================
+salu_unit  5,615        8       104 and 8   4 x 2, 15.46 x       west of the bank row, full
+                                ties        18.36 um             height
+salu       19,232       28      364 and 28  2 x 14, 30.78 x      the spine, full height
+                                ties        25.03 um
+=========  ===========  ======  ==========  ===================  ==========================
+
+In the placed unit the nearest group lies 4.5 um from the register
+block's flops, 3.8 and 6.6 um from the low and high lanes' and 4.2 um from
+the ring node's (centres of their named registers). Each lane's stage 1
+was measured before the pitch was fixed (specification, section 10.3): the
+compare reaches ``simple_q`` with 78 to 103 ps to spare, so a patch there
+needs its spares within a few microns of the lane, which this pitch gives.
+
+.. image:: images/salu_unit_spares.png
+   :width: 660
+   :alt: the 1.2 base unit, spare gates red, spare flops dark red, tie cells orange
+
+6.3 Ties, clocks and chains
+---------------------------
+
+Every spare input is tied low by its group's tie cell and every output is
+open. The gates and tie cells are kept from repair (dont_touch). The flops
+are not, because the tree builder stops on a kept flop; their clock pins
+are tied, so they are off every clock tree. The scan stitcher leaves
+``spare_*`` out by name and counts it apart, and the floorplan check holds
+the spares to these rules: listed, fixed, inputs on a tie net, outputs
+open, outside every chain, 1.0 to 2.0% of the logic cells.
+
+With the spares the unit's utilization is 53.88% (run su-1), within 1% of
+the 54% that the outline is sized for.

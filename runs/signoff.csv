@@ -123,3 +123,23 @@ salu_unit-compact,setup_slack_ns,0.057262
 salu_unit-compact,synth_cells,5615
 salu_unit-compact,timed_endpoints,8642
 salu_unit-compact,wire_length_um,63043
+salu_unit-spare,bench_cycles,30407
+salu_unit-spare,bench_decision_latency_cycles,5
+salu_unit-spare,bench_headers_per_cycle,1
+salu_unit-spare,bench_rmw_window_cycles,4
+salu_unit-spare,bench_updates_per_unit_cycle,1
+salu_unit-spare,bench_workload_end_ns,25810.9
+salu_unit-spare,bench_workload_start_ns,10722.9
+salu_unit-spare,cell_area_um2,1018.02
+salu_unit-spare,core_area_um2,6139
+salu_unit-spare,die_area_um2,6139
+salu_unit-spare,excepted_endpoints,990
+salu_unit-spare,exceptions,11
+salu_unit-spare,hold_slack_ns,0.00701
+salu_unit-spare,max_delays_ns,0.9
+salu_unit-spare,period_ns,0.943
+salu_unit-spare,power_mw,16.3435
+salu_unit-spare,setup_slack_ns,0.054407
+salu_unit-spare,synth_cells,5615
+salu_unit-spare,timed_endpoints,8642
+salu_unit-spare,wire_length_um,65097.5

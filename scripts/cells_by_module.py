@@ -238,6 +238,10 @@ FLOW_ROWS = [
     ("hold", "Hold buffers", "delay buffers of the hold repair"),
 ]
 
+# Spare cells are counted apart from the function, including those an ECO has
+# connected, because they are placed and sized before any function uses them.
+SPARES = ("spares", "Spares", "spare gates, flops and ties placed for metal-only ECOs")
+
 PHYSICAL_ROWS = [
     ("taps", "Taps and endcaps", r"TAPCELL"),
     ("fill", "Fill", r"FILLER"),
@@ -531,7 +535,7 @@ class Placement:
         self.clock_pins = clock_pins
         self.masters = [master for master, _, _ in netlist.instances]
         self.names = [name for _, name, _ in netlist.instances]
-        self.kinds = [kind(master, ()) for master in self.masters]
+        self.kinds = [kind(master, (), name) for master, name in zip(self.masters, self.names)]
         count = len(self.masters)
         self.rows = [None] * count
         self.rules = [None] * count
@@ -587,6 +591,10 @@ class Placement:
                 if self.rows[index] is None:
                     fail(f"{self.names[index]}: physical cell {master} has no row")
                 continue
+            if self.kinds[index] == "spare":
+                self.rows[index], self.rules[index] = SPARES[0], "spare"
+                self.sequential[index] = bool(SEQUENTIAL.match(master))
+                continue
             if self.kinds[index] != "macro" and not SEQUENTIAL.match(master):
                 continue
             group = self.design.group(self.names[index])
@@ -632,18 +640,23 @@ class Placement:
             return design.endpoint(self.names[load], self.groups[load], pin)
         return None
 
+    # A connected spare gate passes groups through like a logic cell. A spare
+    # flop has no group, so it starts nothing and ends nothing but scan.
     def propagate(self):
-        members = set(self.logic)
+        gates = [index for index in range(len(self.masters))
+                 if self.kinds[index] == "spare" and not self.sequential[index]]
+        nodes = self.logic + gates
+        members = set(nodes)
         pending = {}
         followers = collections.defaultdict(list)
-        for index in self.logic:
+        for index in nodes:
             pending[index] = 0
             for bit in self.inputs[index]:
                 driver = self.drivers.get(bit)
                 if driver and driver[0] in members:
                     followers[driver[0]].append(index)
                     pending[index] += 1
-        ready = [index for index in self.logic if pending[index] == 0]
+        ready = [index for index in nodes if pending[index] == 0]
         order = []
         while ready:
             index = ready.pop()
@@ -652,8 +665,8 @@ class Placement:
                 pending[follower] -= 1
                 if pending[follower] == 0:
                     ready.append(follower)
-        if len(order) != len(self.logic):
-            fail(f"{len(self.logic) - len(order)} logic cells lie on combinational loops")
+        if len(order) != len(nodes):
+            fail(f"{len(nodes) - len(order)} logic cells lie on combinational loops")
 
         self.starts = {}
         for index in order:
@@ -798,6 +811,8 @@ class Placement:
                     target = design.port_function(driver[1])
                 elif self.kinds[driver[0]] == "macro":
                     target = design.function(design.macro_pin(self.masters[driver[0]], driver[1]))
+                elif self.kinds[driver[0]] == "spare":
+                    target = SPARES[0]
                 elif self.sequential[driver[0]]:
                     target = design.function(self.groups[driver[0]])
                 elif self.rows[driver[0]] not in BUFFER_ROWS:
@@ -822,7 +837,7 @@ def tally(netlist, placement, sizes, macro_sizes):
     """Cells, flops and area by row, scan flops at the area of plain flops and their extra in the scan row."""
     sums = {"cells": collections.Counter(), "flops": collections.Counter(),
             "area": collections.defaultdict(float), "kinds": collections.Counter(),
-            "kind_area": collections.defaultdict(float), "scan_flops": 0}
+            "kind_area": collections.defaultdict(float), "scan_flops": 0, "spares_driving": 0}
     for index, (master, name, _) in enumerate(netlist.instances):
         row = placement.rows[index]
         cell_kind = placement.kinds[index]
@@ -832,6 +847,11 @@ def tally(netlist, placement, sizes, macro_sizes):
         sums["kinds"][cell_kind] += 1
         sums["kind_area"][cell_kind] += sizes.get(master, 0.0)
         sums["cells"][row] += 1
+        if cell_kind == "spare":
+            sums["flops"][row] += kind(master, ()) == "flop"
+            sums["area"][row] += size
+            sums["spares_driving"] += bool(placement.outputs[index]) and not master.startswith("TIE")
+            continue
         if cell_kind == "flop":
             sums["flops"][row] += 1
         plain = plain_flop(master) if cell_kind == "flop" else None
@@ -916,11 +936,17 @@ def render(netlist_path, title, design, placement, sums, reference, totals, size
     physical_rows = [key for key, _, _ in PHYSICAL_ROWS]
     logic_cells = sum(cells[row] for row in function_rows)
     all_cells, all_area = totals
+    spare_key, spare_label, spare_serves = SPARES
+    spares = cells[spare_key]
 
     lines = [f".. Generated by scripts/cells_by_module.py from {netlist_path}. Do not edit.", "",
              title, "=" * len(title), ""]
-    lines += paragraph(f"The table below counts the cells of ``{netlist_path}`` by the function they serve. "
-                       "Flops are counted with their function, at the area of a plain flop.")
+    introduction = (f"The table below counts the cells of ``{netlist_path}`` by the function they serve. "
+                    "Flops are counted with their function, at the area of a plain flop.")
+    if spares:
+        introduction += (" Spare cells are counted apart at their own area, also those that an ECO has "
+                         "connected into the logic.")
+    lines += paragraph(introduction)
     lines += table_head("22 48 8 10 12", ["Function", "Serves", "Flops", "Cells", "Area (um2)"])
     for key, label, serves in table["rows"] + FLOW_ROWS:
         if key in table.get("absent", ()) and not cells[key]:
@@ -929,8 +955,14 @@ def render(netlist_path, title, design, placement, sums, reference, totals, size
             serves += f" ({number(sums['scan_flops'])} scan flops)"
         lines += table_row([label, serves, number(flops[key]), number(cells[key]), um2(areas[key])])
     flop_total = number(sum(flops.values()))
-    lines += table_row(["**Cells without taps and fill**", "", f"**{flop_total}**", f"**{number(logic_cells)}**",
-                        f"**{um2(sum(areas[row] for row in function_rows))}**"])
+    subtotal = "**Cells without spares, taps and fill**" if spares else "**Cells without taps and fill**"
+    lines += table_row([subtotal, "", f"**{number(sum(flops.values()) - flops[spare_key])}**",
+                        f"**{number(logic_cells)}**", f"**{um2(sum(areas[row] for row in function_rows))}**"])
+    if spares:
+        driving = sums["spares_driving"]
+        lines += table_row([spare_label, f"{spare_serves} ({number(driving)} "
+                            f"{'drives' if driving == 1 else 'drive'} a net)",
+                            number(flops[spare_key]), number(spares), um2(areas[spare_key])])
     for key, label, _ in PHYSICAL_ROWS:
         lines += table_row([label, "physical cells", "0", number(cells[key]), um2(areas[key])])
     lines += table_row(["**All cells**", "", f"**{flop_total}**", f"**{number(all_cells)}**",
@@ -949,14 +981,17 @@ def render(netlist_path, title, design, placement, sums, reference, totals, size
     lines += paragraph(
         f"``scripts/count_cells.py`` counts {number(reference['cells'])} cells in the same netlist ({kinds}) "
         f"and {um2(all_area)} um2 of cell area. The rows hold exactly these totals, kind by kind.")
+    by_name = f"{number(rules['name'] + rules['physical'])} registers, clock gates and physical cells"
+    if spares:
+        by_name += f", {number(rules['spare'])} spare cells"
     lines += paragraph(
-        f"Placed by name: {number(rules['name'] + rules['physical'])} registers, clock gates and physical "
-        f"cells and {number(rules['flow name'])} cells of the layout flow. Placed by the registers around "
+        f"Placed by name: {by_name} and {number(rules['flow name'])} cells of the layout flow. "
+        f"Placed by the registers around "
         f"them: {number(rules['compare'])} as a compare, {number(rules['fan-out'])} by fan-out, "
         f"{number(rules['fan-in'])} by fan-in and {number(rules['nearest register'])} by the nearest register.")
 
     if placement.served:
-        labels = {key: label for key, label, _ in table["rows"] + FLOW_ROWS}
+        labels = {key: label for key, label, _ in table["rows"] + FLOW_ROWS + [SPARES]}
         labels.update(table["served_labels"])
         counts = collections.defaultdict(collections.Counter)
         for index, function in placement.served.items():
@@ -1009,7 +1044,8 @@ def main():
 
     reference = count_cells_totals(args.netlist)
     physical_rows = [key for key, _, _ in PHYSICAL_ROWS]
-    totals = check_totals(args.netlist, sums, reference, design.row_keys, physical_rows)
+    spare_rows = [SPARES[0]] if sums["cells"][SPARES[0]] else []
+    totals = check_totals(args.netlist, sums, reference, design.row_keys + spare_rows, physical_rows)
 
     title = args.title or f"{netlist.module}, {args.netlist}"
     lines = render(args.netlist, title, design, placement, sums, reference, totals, sizes, macro_sizes)
@@ -1019,15 +1055,18 @@ def main():
 
     if args.json:
         os.makedirs(os.path.dirname(args.json) or ".", exist_ok=True)
-        keys = design.row_keys + physical_rows
+        keys = design.row_keys + spare_rows + physical_rows
+        report = {"netlist": args.netlist,
+                  "cells": {key: sums["cells"][key] for key in keys},
+                  "flops": {key: sums["flops"][key] for key in design.row_keys + spare_rows},
+                  "area_um2": {key: round(sums["area"][key], 3) for key in keys},
+                  "macros": {row: number for row, number in sums["cells"].items() if row.startswith("macro:")},
+                  "rules": dict(collections.Counter(placement.rules)),
+                  "count_cells": reference}
+        if spare_rows:
+            report["spares_driving"] = sums["spares_driving"]
         with open(args.json, "w") as out:
-            json.dump({"netlist": args.netlist,
-                       "cells": {key: sums["cells"][key] for key in keys},
-                       "flops": {key: sums["flops"][key] for key in design.row_keys},
-                       "area_um2": {key: round(sums["area"][key], 3) for key in keys},
-                       "macros": {row: number for row, number in sums["cells"].items() if row.startswith("macro:")},
-                       "rules": dict(collections.Counter(placement.rules)),
-                       "count_cells": reference}, out, indent=2)
+            json.dump(report, out, indent=2)
 
     if args.cells:
         os.makedirs(os.path.dirname(args.cells) or ".", exist_ok=True)
@@ -1039,8 +1078,9 @@ def main():
                           f"{placement.served.get(index) or ''}\t{fed_by}\t{reaches}\n")
 
     logic_cells = sum(sums["cells"][row] for row in design.row_keys)
-    print(f"{args.netlist}: {number(logic_cells)} cells without taps and fill, {number(totals[0])} in all, "
-          f"{um2(totals[1])} um2, equal to count_cells.py")
+    spare_note = f", {number(sums['cells'][SPARES[0]])} spares" if spare_rows else ""
+    print(f"{args.netlist}: {number(logic_cells)} cells without taps and fill{spare_note}, "
+          f"{number(totals[0])} in all, {um2(totals[1])} um2, equal to count_cells.py")
 
 
 if __name__ == "__main__":

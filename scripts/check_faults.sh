@@ -2,7 +2,7 @@
 # ============================================================================
 # check_faults.sh  --  the project's checks run on bad inputs
 # ============================================================================
-# check_faults.sh [BUILD] [WORK]   (OUTLINE=compact, the default, or base chooses the runs)
+# check_faults.sh [BUILD] [WORK]   (OUTLINE=compact, the default, base or spare chooses the runs)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -36,6 +36,21 @@ expect() {
     else
         missed=$((missed + 1))
         printf '%-18s NOT CAUGHT (exit %d): %s\n' "$name" "$status" "$(tail -1 "$work/$name.log")"
+    fi
+}
+
+# A bad input proves nothing when its good input fails already, so a check
+# that fails on the good input counts as a miss.
+clean() {
+    local name=$1
+    shift
+    "$@" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ]; then
+        printf '%-18s passes: %s\n' "$name" "$(tail -1 "$work/$name.log")"
+    else
+        missed=$((missed + 1))
+        printf '%-18s FAILS ON THE GOOD INPUT (exit %d): %s\n' "$name" "$status" "$(tail -1 "$work/$name.log")"
     fi
 }
 
@@ -114,6 +129,11 @@ expect bist-coupling "FAIL: unit 6:" \
 
 place_def=$build/salu_unit/4_place.def
 floorplan=$build/salu_unit/floorplan.json
+spares=$build/salu_unit/spares.json
+
+# The 1.2 base's layout holds spare cells, checked against its own list.
+spare_rules=()
+[ "$outline" = spare ] && spare_rules=(--spares "$spares")
 
 sed '/^    - ring_in_valid + NET/,/FIXED/ s/FIXED ( \(-\?[0-9]*\) [0-9]* )/FIXED ( \1 1044 )/' "$place_def" \
     > "$work/pin-moved.def"
@@ -129,20 +149,88 @@ flops[1], flops[2] = flops[2], flops[1]; json.dump(chains, open(sys.argv[2], "w"
 for fault in pin-moved:"pin order" pin-off-die:"pin side" macro-rotated:"pair 0 orientation" \
              macro-moved:"macro .*g_bank.3.* north"; do
     expect "${fault%%:*}" "FAIL  ${fault#*:}" \
-        python3 scripts/check_floorplan.py --def "$work/${fault%%:*}.def" --settings "$floorplan" --chains "$unit_chains"
+        python3 scripts/check_floorplan.py --def "$work/${fault%%:*}.def" --settings "$floorplan" --chains "$unit_chains" \
+        "${spare_rules[@]}"
 done
 # Bank 2 moved 24 nm south puts its pins between M4 tracks; ten units make
 # a top die over the outline's target.
 perl -pe 's/(g_bank\\\[2\\\]\.u_bank\.u_macro fakeregfile_128x64 \+ FIXED \( \d+ )(\d+)/$1.($2 - 24)/e' \
     "$place_def" > "$work/bank-off-track.def"
 expect bank-off-track "FAIL  bank pins on M4 tracks" \
-    python3 scripts/check_floorplan.py --def "$work/bank-off-track.def" --settings "$floorplan" --chains "$unit_chains"
+    python3 scripts/check_floorplan.py --def "$work/bank-off-track.def" --settings "$floorplan" --chains "$unit_chains" \
+    "${spare_rules[@]}"
 python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); plan["num_units"] = 10
 json.dump(plan, open(sys.argv[2], "w"), indent=1)' "$floorplan" "$work/ten-units.json"
 expect top-die-over "FAIL  top die after rounding" \
-    python3 scripts/check_floorplan.py --def "$place_def" --settings "$work/ten-units.json" --chains "$unit_chains"
+    python3 scripts/check_floorplan.py --def "$place_def" --settings "$work/ten-units.json" --chains "$unit_chains" \
+    "${spare_rules[@]}"
 expect chains-swapped "FAIL  chain 3 links" \
-    python3 scripts/check_floorplan.py --def "$place_def" --settings "$floorplan" --chains "$work/chains-swapped.json"
+    python3 scripts/check_floorplan.py --def "$place_def" --settings "$floorplan" --chains "$work/chains-swapped.json" \
+    "${spare_rules[@]}"
+
+# ----------------------------------------------------------------------------
+# Spare cells (1.2 base)
+# ----------------------------------------------------------------------------
+
+# spare_fault input|output DEF OUT: input B of spare_g03_xor2 moved off its
+# tie net, or the output of spare_g06_nand2 joined, onto the first anonymous
+# net that links logic pins only, so that no flop or port sees it
+spare_fault() {
+    python3 - "$@" <<'EOF'
+import re, sys
+mode, source, out = sys.argv[1:]
+text = open(source).read()
+start = text.index("\nNETS ")
+nets = list(re.finditer(r"^    - (\S+) (.*?) ;", text[start:text.index("\nEND NETS", start)], re.S | re.M))
+logic_pins = {"A", "B", "A1", "A2", "B1", "B2", "C", "Y"}
+
+def logic(net):
+    terms = re.findall(r"\( (\S+) (\S+) \)", net.group(2))
+    return (net.group(1).startswith("_") and "Y" in {pin for _, pin in terms}
+            and all(cell != "PIN" and not cell.startswith("spare_") and pin in logic_pins for cell, pin in terms))
+
+target = next(net for net in nets if logic(net))
+term = {"input": " ( spare_g03_xor2 B )", "output": " ( spare_g06_nand2 Y )"}[mode]
+edits = [(start + target.start(2) + target.group(2).rindex(")") + 1, term, 0)]
+if mode == "input":
+    tie = next(net for net in nets if net.group(1) == "spare_g03_tie_lo")
+    edits.append((start + tie.start(2) + tie.group(2).index(term), "", len(term)))
+for at, insert, length in sorted(edits, reverse=True):
+    text = text[:at] + insert + text[at + length:]
+open(out, "w").write(text)
+print(f"{term.strip()} onto {target.group(1)}")
+EOF
+}
+
+if [ "$outline" = spare ]; then
+    spare_check() {
+        python3 scripts/check_floorplan.py --settings "$floorplan" "$@"
+    }
+    clean spare-good spare_check --def "$place_def" --chains "$unit_chains" --spares "$spares"
+
+    sed '/^    - spare_g05_buf_large / s/+ FIXED/+ PLACED/' "$place_def" > "$work/spare-placed.def"
+    spare_fault input "$place_def" "$work/spare-input.def" > "$work/spare-input.txt"
+    spare_fault output "$place_def" "$work/spare-output.def" > "$work/spare-output.txt"
+    for fault in spare-placed:"spares fixed" spare-input:"spare inputs tied" spare-output:"spare outputs open"; do
+        expect "${fault%%:*}" "FAIL  ${fault#*:}" \
+            spare_check --def "$work/${fault%%:*}.def" --chains "$unit_chains" --spares "$spares"
+    done
+
+    python3 -c 'import json, sys; chains = json.load(open(sys.argv[1])); chain = chains["1"]
+chain["flops"].insert(5, "spare_g02_flop_a"); chain["length"] += 1
+json.dump(chains, open(sys.argv[2], "w"), indent=1)' "$unit_chains" "$work/spare-chained.json"
+    expect spare-chained "FAIL  spares outside the chains" \
+        spare_check --def "$place_def" --chains "$work/spare-chained.json" --spares "$spares"
+
+    python3 -c 'import json, sys; listed = json.load(open(sys.argv[1]))
+cell = next(cell for cell in listed["cells"] if cell["function"] == "nand2")
+listed["cells"].append(dict(cell, name="spare_g08_nand2"))
+json.dump(listed, open(sys.argv[2], "w"), indent=1)' "$spares" "$work/spare-listed.json"
+    expect spare-listed "FAIL  spare cells listed" \
+        spare_check --def "$place_def" --chains "$unit_chains" --spares "$work/spare-listed.json"
+
+    expect spare-unlisted "FAIL  no spare cells" spare_check --def "$place_def" --chains "$unit_chains"
+fi
 
 # ----------------------------------------------------------------------------
 # ECO targets

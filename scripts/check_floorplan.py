@@ -28,12 +28,17 @@ TOP_STEP_UM = 2.16
 # 1.0's locked goal and the compact outline's specification target.
 TOP_DIE_TARGET_UM2 = {"base": 114662.0, "compact": 91700.0}
 UNIT_DIE_GOAL_UM2 = 6140.0
+# Spare cells: names, output pins, and their share of the logic cells.
+SPARE_PREFIX = "spare_"
+OUTPUT_PINS = {"Y", "QN"}
+SPARE_SHARE_PCT = (1.0, 2.0)
+MACRO_MASTERS = ("fakeregfile_128x64",)
 
 
-def read_lef_sizes():
+def read_lef_sizes(extra=()):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     sizes, name = {}, None
-    for path in sorted(glob.glob(os.path.join(platform, "*.lef"))):
+    for path in sorted(glob.glob(os.path.join(platform, "*.lef"))) + list(extra):
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -280,7 +285,8 @@ def check(layout, settings, chains, sizes, check):
             net = pin_net.get((inst, "A"))
         return net, inverted
 
-    scan_flops = {unescape(n) for n, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {unescape(n) for n, c in components.items()
+                  if c["master"].startswith("SDFH") and not unescape(n).startswith(SPARE_PREFIX)}
     expected = {str(bit): clock for clock, bits in settings["scan_chains"].items() for bit in bits}
     check.rule("chain count", set(chains) == set(expected) and len(expected) == 4,
                f"chains {sorted(chains)} on {sorted(set(expected.values()))}; 3 on core_clk and 1 on ring_clk expected")
@@ -315,11 +321,59 @@ def check(layout, settings, chains, sizes, check):
     check.rule("no plain flops", not plain, f"{len(plain)} plain flops {plain[:3]}")
 
 
+def check_spares(layout, spares, chains, check):
+    """Spare cells (spare_*): fixed, inputs on their group's tie cell, outputs
+    open, outside every chain, and about 1.5% of the logic cells."""
+    components = layout["components"]
+    spare = {unescape(n): c for n, c in components.items() if unescape(n).startswith(SPARE_PREFIX)}
+    if spares is None:
+        check.rule("no spare cells", not spare, f"{len(spare)} spare_* cells in a layout without spares")
+        return
+    ties = {name for name, c in spare.items() if c["master"].startswith("TIE")}
+    cells = {name: c for name, c in spare.items() if name not in ties}
+    listed = {cell["name"] for cell in spares["cells"]}
+    logic = [n for n, c in components.items()
+             if not unescape(n).startswith(SPARE_PREFIX) and not c["master"].startswith("TAPCELL")
+             and c["master"] not in MACRO_MASTERS]
+    share = 100.0 * len(cells) / len(logic)
+    check.rule("spare cells listed", set(cells) == listed,
+               f"{len(cells)} spare cells and {len(ties)} tie cells in the layout, {len(listed)} in spares.json")
+    check.rule("spare share", SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+               f"{len(cells)} spares, {share:.2f}% of {len(logic)} logic cells, "
+               f"{SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]}% allowed")
+    loose = sorted(name for name, c in spare.items() if c["status"] != "FIXED")
+    check.rule("spares fixed", not loose, f"{len(loose)} spare cells not FIXED {loose[:3]}")
+
+    tie_nets = set()
+    pins = {}
+    for net, terms in layout["nets"].items():
+        names = [(unescape(inst), pin) for inst, pin in terms]
+        if any(inst in ties for inst, _ in names):
+            tie_nets.add(unescape(net))
+        for inst, pin in names:
+            if inst in spare:
+                pins.setdefault(inst, {})[pin] = unescape(net)
+    untied, driven = [], []
+    for name in sorted(cells):
+        connected = pins.get(name, {})
+        outputs = [pin for pin in connected if pin in OUTPUT_PINS]
+        inputs = [pin for pin in connected if pin not in OUTPUT_PINS]
+        if outputs:
+            driven.append(name)
+        if not inputs or any(connected[pin] not in tie_nets for pin in inputs):
+            untied.append(name)
+    check.rule("spare inputs tied", not untied, f"{len(untied)} spares with an input off their tie net {untied[:3]}")
+    check.rule("spare outputs open", not driven, f"{len(driven)} spares drive a net {driven[:3]}")
+    chained = sorted({unescape(f) for chain in chains.values() for f in chain["flops"]} & set(spare))
+    check.rule("spares outside the chains", not chained, f"{len(chained)} spare flops in a chain {chained[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", help="spares.json of a layout with spare cells")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -327,6 +381,7 @@ def main():
         layout = read_def(args.def_path)
         settings = json.load(open(args.settings))
         chains = json.load(open(args.chains))
+        spares = json.load(open(args.spares)) if args.spares else None
         sizes = read_lef_sizes()
     except (OSError, ValueError, AttributeError, json.JSONDecodeError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
@@ -335,6 +390,7 @@ def main():
     checker = Checker()
     try:
         check(layout, settings, chains, sizes, checker)
+        check_spares(layout, spares, chains, checker)
     except (KeyError, TypeError, ValueError, ZeroDivisionError) as error:
         print(f"check_floorplan: a rule could not be evaluated: {error!r}")
         return 2

@@ -39,15 +39,27 @@ signoff_step lock            lock
 signoff_step unit-function   run signoff/salu_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_unit
 signoff_step top-function    run signoff/salu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# The revision SUB_FLOOR on the patched copy of the sources: the unit's and
+# the top's bench, coverage and mutants, and the mutants of the new logic
+step func-sources make func-sources
+signoff_step unit-func-function run signoff/salu_unit_func_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_unit_func
+signoff_step top-func-function run signoff/salu_func_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_top_func
+step sub-floor-mutants bash tests/mutants/sub_floor/run.sh
+
 # The unit of each outline through placement, its checks and equivalence
 step unit-flow-base    make ci-flow OUTLINE=base
 step unit-flow-compact make ci-flow OUTLINE=compact
+step unit-flow-spare   make ci-flow OUTLINE=spare
 
 # Constraints and taps before routing
 signoff_step unit-early-base run signoff/salu_unit.toml -D variant=base \
     --early build/base/salu_unit/4_place.def --out build/ci/early_unit_base
 signoff_step unit-early-compact run signoff/salu_unit.toml -D variant=compact \
     --early build/compact/salu_unit/4_place.def --out build/ci/early_unit_compact
+signoff_step unit-early-spare run signoff/salu_unit.toml -D variant=spare \
+    --early build/spare/salu_unit/4_place.def --out build/ci/early_unit_spare
 step top-synth make build/compact/salu/1_synth.v OUTLINE=compact
 signoff_step top-early run signoff/salu.toml -D variant=compact --early build/compact/salu/1_synth.v --out build/ci/early_top
 

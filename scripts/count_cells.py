@@ -34,12 +34,15 @@ def instances(netlist):
                          re.M | re.S)
     skip = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "parameter"}
     modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
-    return [cell for cell, _ in pattern.findall(text) if cell not in skip and cell not in modules]
+    return [(cell, name.lstrip("\\")) for cell, name in pattern.findall(text)
+            if cell not in skip and cell not in modules]
 
 
-def kind(cell, macros):
+def kind(cell, macros, name=""):
     if cell in macros or not cell.endswith(("_L", "_SL", "_R")):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare"
     if cell.startswith(("DFF", "SDF")):
         return "flop"
     if cell.startswith("ICG"):
@@ -68,8 +71,8 @@ def main():
         sys.exit(f"{args.netlist}: no cell instances found")
     counts, areas, missing = {}, {}, set()
     flavours = {"LVT": 0, "SLVT": 0, "RVT": 0}
-    for cell in cells:
-        group = kind(cell, ())
+    for cell, name in cells:
+        group = kind(cell, (), name)
         counts[group] = counts.get(group, 0) + 1
         if cell not in sizes:
             missing.add(cell)
@@ -91,6 +94,7 @@ def main():
     print(f"{args.netlist}: {standard} cells "
           + ", ".join(f"{n} {group}" for group, n in sorted(counts.items()))
           + f"; cell area {sum(a for g, a in areas.items() if g != 'macro'):.1f} um2"
+          + (f", spare area {areas['spare']:.1f} um2" if "spare" in counts else "")
           + f", macro area {areas.get('macro', 0.0):.1f} um2; SLVT {100 * slvt_share:.1f}%")
     if args.json:
         with open(args.json, "w") as out:

@@ -68,8 +68,15 @@ proc driving_flop {net} {
 # Scan flops by domain
 # ----------------------------------------------------------------------------
 
+# Spare flops (spare_*) have their clock pins tied and stay out of every
+# chain; they are counted apart.
 set domain [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set root [clock_root [$inst findITerm CLK]]
         dict lappend domain $root $inst
@@ -270,10 +277,14 @@ close $report
 
 set open_scan 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
         incr open_scan
     }
 }
+puts "scan: $spare_flops spare flops outside the chains"
 if {$open_scan > 0} {
     error "$open_scan scan flops left outside every chain"
 }
