@@ -487,3 +487,41 @@ Release        Bit 1 read
 1.2            1
 1.1 and 1.0    0
 =============  ==========
+
+10 Spare cells and metal-only changes
+=====================================
+
+From release 1.2 both levels carry spare cells, so that a later change of
+function can be made in metal on a block that is placed 48 times. They are
+fixed cells named ``spare_gNN_<function>``, in groups of 13 and a tie cell,
+and stand over each level's logic area on a regular grid (*Labuan-SALU
+floorplan*, section 6). The table below gives them by level.
+
+=========  ======  =============  ===========================================
+Level      Groups  Spare cells    Place
+=========  ======  =============  ===========================================
+salu_unit  8       104 and 8 ties  west of the bank row, over the register
+                                   block, the ring node and both lanes
+salu       28      364 and 28      along the spine, over the crossbar, the
+                   ties            deferred-key table, the decision logic and
+                                   the ring node
+=========  ======  =============  ===========================================
+
+Each group holds INVx1, INVx3, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
+AOI22x1, OAI21x1 and XOR2x1 in SLVT, two SDFHx1 scan flops in LVT and a
+TIELOx1. Every input is tied low, every output is open, and the flops are
+off the clock trees and the scan chains. Unused spares draw only leakage.
+
+A metal-only change is made as release 1.2's was. The change is written in
+the RTL as a patch on a copy, with the bench's additions. A script on the
+routed unit finds the nets that the change joins from named registers and
+from the values that nets take under case analysis, takes the nearest free
+spares of each function, joins them, and routes again only the nets whose
+pins changed. Equivalence against the patched RTL's synthesis proves the
+result. A new register bit is a spare flop on its block's gated clock, put
+into a scan chain behind a spare inverter so that the chain keeps its
+polarity, and the chain report is written again. The unit's own sign-off
+run holds the base layers, pins and outline to the base (``[frozen]``), and
+the top is signed off again with the unit's new views and GDS, its own
+layout unchanged. Release 1.2's base layers are those of the 1.2 base, not
+those of release 1.1.

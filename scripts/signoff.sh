@@ -6,8 +6,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The outline (OUTLINE=compact, the default, or base) goes to make and, as the variant, to
-# each sign-off run.
+# The outline (OUTLINE=spare, the 1.2 base and the default, compact or base)
+# goes to make and, as the variant, to each sign-off run.
 export OUTLINE=${OUTLINE:-compact}
 variant=(-D "variant=$OUTLINE")
 log_dir=build/signoff/steps-$OUTLINE
@@ -15,20 +15,27 @@ mkdir -p "$log_dir"
 results=$log_dir/results.txt
 : > "$results"
 
-# RELEASE=1 makes the whole runs of the unit and of the top after its ECO
-# release runs, which add the release bars to every check.
+# RELEASE=1 makes the whole runs of the unit and of the top after its ECO,
+# and on the 1.2 base those of the functional ECO, release runs, which add
+# the release bars to every check.
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
     release=(--release)
 fi
 
+# A step that passes with items left open (its last line says OPEN) is
+# counted apart from those that passed.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
+        if tail -1 "$log_dir/$name.log" | grep -qw OPEN; then
+            echo "OPEN $name ($((SECONDS - start)) s)" | tee -a "$results"
+        else
+            echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
+        fi
     else
         echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
         tail -20 "$log_dir/$name.log"
@@ -52,22 +59,50 @@ step eco-signoff signoff run signoff/salu_ir_eco.toml "${variant[@]}" -j 8 "${re
 # The top's views read its sign-off extraction
 step eco-views       make eco-views
 
-# The project's own checks
+# Revision SUB_FLOOR on the 1.2 base: the unit's metal-only ECO and its
+# whole run, its views, then the top with it and that run
+if [ "$OUTLINE" = spare ]; then
+    step func-layout       make func-synth func-eco
+    step func-unit-signoff signoff run signoff/salu_unit_func_eco.toml -j 6 "${release[@]}"
+    step func-unit-views   make func-eco-views
+    step func-top-layout   make func-top
+    step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8 "${release[@]}"
+    step func-top-views    make func-top-views
+fi
+
+# The project's own checks, on the final design
 step eco-targets     make eco-targets
 step flat-timing     make flat-timing
 step flat-timing-eco make flat-timing-eco
 step targets         make targets
 step targets-eco     make targets-eco
+if [ "$OUTLINE" = spare ]; then
+    step flat-timing-func make flat-timing-func
+    step targets-func     make targets-func
+    step sub-floor-timing make sub-floor-timing
+    step gate-runs        make gate-runs
+fi
 step scan-sim        make scan-sim
 step reset-sim       make reset-sim
 step bist-sim        make bist-sim
 step handoff         make handoff
 
+# The earlier releases, each built again from this checkout and compared
+# with its digests
+if [ "$OUTLINE" = spare ]; then
+    step release-1.0-layouts make release-1.0-layouts
+    step release-1.1-layouts make release-1.1-layouts
+fi
+
 echo
 passed=$(grep -c '^PASS' "$results")
+open=$(grep -c '^OPEN' "$results")
 failed=$(grep -c '^FAIL' "$results")
+if [ "$open" -gt 0 ]; then
+    echo "open: $(grep '^OPEN' "$results" | awk '{print $2}' | tr '\n' ' ')"
+fi
 if [ "$failed" -gt 0 ]; then
     echo "failed: $(grep '^FAIL' "$results" | awk '{print $2}' | tr '\n' ' ')"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,23 @@
+# ==============================================================================
+# salu_func_goals.toml  --  targets of the top with the revised unit
+# ==============================================================================
+# The specification's section 10.3: the top's layout is kept whole.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
