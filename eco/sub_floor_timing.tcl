@@ -80,12 +80,12 @@ if {$check eq "hold"} {
         set after  [$block findInst [lindex $flops [expr {$index + 1}]]]
         set after_pin [sta::db_to_sta_pin [$after findITerm SI]]
         if {[[$spare findITerm QN] getNet] ne "NULL"} {
-            puts $report [format "%-10s hold   chain %s  [%s] -> SUB_FLOOR %7s ps  SUB_FLOOR -> [%s] %7s ps" \
+            puts $report [format "%-10s hold   chain %s  (%s) -> SUB_FLOOR %7s ps  SUB_FLOOR -> (%s) %7s ps" \
                 $label $bit [$before getName] \
                 [worst_slack -to [sta::db_to_sta_pin [$spare findITerm SI]] -path_delay min] \
                 [$after getName] [worst_slack -to $after_pin -path_delay min]]
         } else {
-            puts $report [format "%-10s hold   chain %s  [%s] -> [%s] %7s ps (the link that the ECO cuts)" \
+            puts $report [format "%-10s hold   chain %s  (%s) -> (%s) %7s ps (the link that the ECO cuts)" \
                 $label $bit [$before getName] [$after getName] [worst_slack -to $after_pin -path_delay min]]
         }
     }
