@@ -377,3 +377,82 @@ r11-u, r11-t and r11-e, each ``SIGNOFF PASS`` (*Release 1.1*).
        (and 2 of 6 with the top's placement density changed, so the
        comparison fails on a changed script). ce-1: the compact ECO
        (``eco/ir_eco_compact.tcl``) and its targets, *Compact top IR ECO*.
+
+5 Revision SUB_FLOOR and spare cells (release 1.2)
+==================================================
+
+The derivative's rows S-01 to S-05, each with the test or run that covers
+it. The runs are named in *Labuan-SALU runs*: s1-r11 (stage 1 of release
+1.1's unit), r11-d (release 1.1's layouts built again), su-1 to su-3 (the
+1.2 base unit's whole runs), fu-1 (the unit's functional ECO), and the
+base top's and the revised top's runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 7 22 43
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-01
+     - With the change in rtl/ behind a parameter, one default fails
+       either the base's ``rtl`` check or the ECO's ``rtl`` check and the
+       top's bench, and the frozen RTL changes.
+     - serious
+     - rtl/ and tb/ stay; the RTL change and the bench's additions are
+       patches in eco/ that ``make func-sources`` applies to a copy, which
+       the two ECO configurations name.
+     - ``signoff lock`` (tb/ equal to the lock) in CI; the base's ``rtl``
+       and bench on rtl/ (su-3), the ECO's ``rtl``, ``equiv`` and bench on
+       the copy (fu-1: 7 of 7, 6 of 6, 16 of 16); CI's unit and top
+       function runs on the copy and the ten mutants of the new logic.
+   * - S-02
+     - A comparison of netlists cannot give the patch (flat base,
+       anonymous nets, repair and scan cells), and about 100 spares cannot
+       zero 64 result bits.
+     - serious
+     - The patch is written by hand on the base's nets, found from named
+       registers by case analysis, and proved by ``equiv``; stage 1 is
+       measured first.
+     - s1-r11: stage 1 through the compare 102.6 and 77.7 ps, op bit 0 447
+       to 507 ps, so op bit 0 driven from the compare would miss; the
+       patch forces the decoded SUB select instead (*Unit functional ECO
+       (SUB_FLOOR)*, section 1). fu-1: ``equiv`` 6 of 6 against the patched
+       synthesis, setup +54.2 ps at SS.
+   * - S-03
+     - Spare scan flops have no clock root, so the stitcher stops and the
+       floorplan check's rule that every scan flop sits in a chain fails.
+     - serious
+     - The stitcher and the floorplan check leave ``spare_*`` out by name
+       and count them apart; the check holds the spares to rules of their
+       own.
+     - The 1.2 base unit through placement in CI (``make ci-flow
+       OUTLINE=spare``: 72 rules, 8 of them on spares, each seen failing
+       on a bad input, *Checks on bad inputs*); su-1: ``equiv`` 6 of 6,
+       ``rtl`` 7 of 7 and ``structure`` 7 of 7 with the 16 spare flops
+       present and no ``[[allow]]`` entry, since nothing that is compared
+       depends on them. The per-variant include for such entries was
+       therefore not needed at the unit.
+   * - S-04
+     - The scan flop has only QN and a chain's end driver cannot change,
+       so a bare splice inverts the chain, and the scan simulation reads
+       the base's chain report.
+     - serious
+     - The flop is spliced into the shortest core chain behind a spare
+       inverter; the ECO writes a new chain report; hold on both new links
+       is checked.
+     - fu-1's hold (+6.4 ps, on the link into the flop) and ``make
+       sub-floor-timing`` (+6.4 and +42.3 ps at FF in shift mode); the scan
+       flush of every chain on the final netlists (``make scan-sim``).
+   * - S-05
+     - Release 1.1 has no layout digests, and this release changes what
+       its layout depends on (a new stage, the stitcher, the synthesis
+       inputs).
+     - serious
+     - Its six digests are written from a build of its commit before the
+       first change, with a comparison target, seen to fail once.
+     - r11-d (8cc97b1): ``make release-1.1-layouts`` 6 of 6 equal, and 4 of
+       6 with the top's placement density changed; both releases'
+       comparisons run in ``make signoff`` on the 1.2 base.

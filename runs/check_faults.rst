@@ -226,3 +226,49 @@ exited with 2. The same target on this checkout prints ``6 of 6``.
 ``scripts/spine_demand.py`` was seen to exit 2 on a truncated DEF and on a
 DEF with an unreadable coordinate, and 1 on a floorplan whose spine was set
 to 30 um, under the 38.6 um needed.
+
+6. Spare cells and revision SUB_FLOOR (release 1.2)
+===================================================
+
+``make OUTLINE=spare check-faults`` adds six faults for the spare rules of
+``scripts/check_floorplan.py``, each made from the 1.2 base unit's placed
+DEF (``build/spare/salu_unit/4_place.def``, with its ``floorplan.json``,
+chain report and ``spares.json``). Only the floorplan and spare sections
+were run, on the layout of 4e11ffb's scripts. They ended with ``13 bad
+inputs caught, 0 passed or failed for another reason``: the seven floorplan
+faults of the earlier sections, which fail the same rules with
+``--spares`` as without, and these six. The unchanged inputs passed
+(``72 passed, 0 failed``).
+
+==================  ============================================  ===================================================
+Check               Bad input                                     First failing line
+==================  ============================================  ===================================================
+spare rules         a spare PLACED, not FIXED (``spare-placed``)  ``FAIL spares fixed: 1 spare cells not FIXED``
+spare rules         a spare input moved to a logic net            ``FAIL spare inputs tied: 1 spares with an input
+                    (``spare-input``)                             off their tie net``
+spare rules         a spare output joined to a net                ``FAIL spare outputs open: 1 spares drive a net``
+                    (``spare-output``)
+spare rules         a spare flop put into chain 1                 ``FAIL spares outside the chains: 1 spare flops
+                    (``spare-chained``)                           in a chain``
+spare rules         spares.json listing a cell not in the layout  ``FAIL spare cells listed: 104 spare cells and 8
+                    (``spare-listed``)                            tie cells in the layout, 105 in spares.json``
+spare rules         the layout checked without ``--spares``       ``FAIL no spare cells: 112 spare_* cells in a
+                    (``spare-unlisted``)                          layout without spares``
+==================  ============================================  ===================================================
+
+The ten mutants of the new logic (``tests/mutants/sub_floor/run.sh``) were
+each caught by the directed run; the script was seen to exit 1 on a mutant
+that changes only a comment, with the directed run left out (8 of 10
+survived), and on an empty mutant folder. ``scripts/gate_runs.py`` was seen
+to fail on release 1.1's final netlists, which lack the bit (the directed
+run fails there while ``saturate`` and ``rewrite`` pass), on a bench with
+no result line and on an unparsed result line. The comparison of release
+1.1's layouts (``make release-1.1-layouts``) was seen to fail once: in a
+clean clone of 9c32773 with its build, the top's placement density changed
+from 0.5 to 0.52 gave ``DIFFERS`` for the top's DEF and GDS, ``4 of 6
+layouts equal the recorded ones`` and exit 1; restored, ``6 of 6``. The
+ECO script's own check by case analysis (12 SUB results) was seen to fail
+on a copy of the script that expects the unfloored 4294967292 for v 5,
+x 9 with the bit set: ``CHECK FAILED lane low: v 5 x 9 SUB_FLOOR 1 gives
+0, not 4294967292``, the same for the high lane, and the script stopped
+before routing (exit 1).

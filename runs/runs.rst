@@ -600,3 +600,97 @@ commit with the changes that its record describes.
      - 19,232
      - 87,788 die
      - *Release 1.1*
+   * - s1-r11
+     - 9c32773
+     - salu_unit
+     - release 1.1's routed unit, stage 1 of each lane through the compare
+       (``make stage1-slack``, flow timing with r11-d's extraction): low
+       +102.6, high +77.7 through the compare; op bit 0 +507.4 and +446.7
+     - +70.6
+     - --
+     - --
+     - --
+     - --
+     - 5,615
+     - 6,139 die
+     - *Unit functional ECO (SUB_FLOOR)*, 1
+   * - r11-d
+     - 9c32773
+     - salu_unit, salu
+     - release 1.1 built again in a clean clone: unit whole run PASS, top
+       extraction, power (157.55 mW) and drop (VDD 1.505%, VSS 1.6077%, as
+       r11-t), ECO (50 M8 and 15 M9 straps, as r11-e); digests written
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5,615
+     - 87,788 die
+     - ``runs/release_1.1_layouts.sha256``
+   * - su-1
+     - 4e11ffb+
+     - salu_unit
+     - 1.2 base (spare), whole run: 28 passed, record failed (no row yet);
+       spare flops need no ``[[allow]]``
+     - +54.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - *Labuan-SALU design review*, 5
+   * - su-2
+     - 4e11ffb+
+     - salu_unit
+     - 1.2 base, whole run with ``--record``, PASS
+     - +54.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - --
+   * - st-1
+     - 4e11ffb+
+     - salu
+     - 1.2 base top, whole run: 29 passed, ``levels`` failed (the unit GDS
+       had been written again, with new dates, after su-2, so no unit run
+       had judged it, and the units' power was left out: 25.37 mW)
+     - +100.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - --
+   * - su-3
+     - 236831c
+     - salu_unit
+     - 1.2 base, whole run with ``--record`` on the GDS that the top reads,
+       PASS; utilization 53.88%, drop 0.261% / 0.207%
+     - +54.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - --
+   * - fu-1
+     - 733ed0c
+     - salu_unit
+     - revision SUB_FLOOR, metal-only ECO on su-2's layout, whole run with
+       ``--record``, PASS: 0 cells added, removed, moved or resized, 44 nets
+       routed again, equiv 1,071 registers
+     - +54.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - *Unit functional ECO (SUB_FLOOR)*

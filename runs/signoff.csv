@@ -83,6 +83,27 @@ salu-eco-compact,setup_slack_ns,0.101795
 salu-eco-compact,synth_cells,19232
 salu-eco-compact,timed_endpoints,38288
 salu-eco-compact,wire_length_um,298851
+salu-spare,bench_cycles,30407
+salu-spare,bench_decision_latency_cycles,5
+salu-spare,bench_headers_per_cycle,1
+salu-spare,bench_rmw_window_cycles,4
+salu-spare,bench_updates_per_unit_cycle,1
+salu-spare,bench_workload_end_ns,25810.9
+salu-spare,bench_workload_start_ns,10722.9
+salu-spare,cell_area_um2,4762.21
+salu-spare,core_area_um2,80544.1
+salu-spare,die_area_um2,87787.9
+salu-spare,die_aspect,1.5
+salu-spare,excepted_endpoints,2952
+salu-spare,exceptions,13
+salu-spare,hold_slack_ns,0.00211
+salu-spare,max_delays_ns,0.9
+salu-spare,period_ns,0.943
+salu-spare,power_mw,25.3709
+salu-spare,setup_slack_ns,0.100648
+salu-spare,synth_cells,19232
+salu-spare,timed_endpoints,38288
+salu-spare,wire_length_um,294308
 salu_unit-base,bench_cycles,30407
 salu_unit-base,bench_decision_latency_cycles,5
 salu_unit-base,bench_headers_per_cycle,1
@@ -123,6 +144,26 @@ salu_unit-compact,setup_slack_ns,0.057262
 salu_unit-compact,synth_cells,5615
 salu_unit-compact,timed_endpoints,8642
 salu_unit-compact,wire_length_um,63043
+salu_unit-func,bench_cycles,30407
+salu_unit-func,bench_decision_latency_cycles,5
+salu_unit-func,bench_headers_per_cycle,1
+salu_unit-func,bench_rmw_window_cycles,4
+salu_unit-func,bench_updates_per_unit_cycle,1
+salu_unit-func,bench_workload_end_ns,25810.9
+salu_unit-func,bench_workload_start_ns,10722.9
+salu_unit-func,cell_area_um2,1018.02
+salu_unit-func,core_area_um2,6139
+salu_unit-func,die_area_um2,6139
+salu_unit-func,excepted_endpoints,996
+salu_unit-func,exceptions,11
+salu_unit-func,hold_slack_ns,0.006391
+salu_unit-func,max_delays_ns,0.9
+salu_unit-func,period_ns,0.943
+salu_unit-func,power_mw,16.3495
+salu_unit-func,setup_slack_ns,0.05418
+salu_unit-func,synth_cells,5595
+salu_unit-func,timed_endpoints,8648
+salu_unit-func,wire_length_um,65417
 salu_unit-spare,bench_cycles,30407
 salu_unit-spare,bench_decision_latency_cycles,5
 salu_unit-spare,bench_headers_per_cycle,1
