@@ -518,6 +518,10 @@ ECO_HOT_SPOTS_base := VDD:128.304:211.632:270.432:254.832 VDD:128.304:109.200:27
 ECO_HOT_SPOTS_compact := VDD:68.688:96.240:235.872:222.432 VDD:0.000:185.712:68.688:222.432 \
                          VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
                          VSS:68.688:6.768:235.872:43.488
+# The 1.2 base's, from its own run before the ECO (st-2), section 10.4.
+ECO_HOT_SPOTS_spare := VDD:68.688:96.240:235.872:222.432 VDD:0.000:183.000:68.688:222.432 \
+                       VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
+                       VSS:68.688:6.768:235.872:43.488
 ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
 # Nets whose hot-spot rule stands open, with the reason (README, and the
 # compact ECO's record, section 5).
