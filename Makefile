@@ -575,7 +575,7 @@ UNIT_FINAL  := $(FINAL_UNIT)/final/salu_unit.v
 UNIT_CHAINS := $(FINAL_UNIT)/scan/chains.json
 TOP_FINAL   := $(T)/final/salu.v
 SIM_RTL     := $(if $(SPARES),$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)),$(RTL_FILES))
-TOP_RTL     := $(filter-out %/salu_unit%.v %/salu_bank.v,$(SIM_RTL))
+TOP_RTL     := $(foreach file,$(SIM_RTL),$(if $(filter salu_unit% salu_bank.v,$(notdir $(file))),,$(file)))
 
 $(U)/4_place.v: $(U)/4_place.odb ;
 $(U)/final/salu_unit.v: $(U)/final/salu_unit.odb ;
@@ -1076,7 +1076,7 @@ $(FT)/views/salu.lef: $(FT)/stamp/views
 # The revision's directed run and the saturate and rewrite runs, with the
 # final unit netlist in the top's patched RTL, then with the final top.
 GATE_TESTS   := --test "sub_floor +seed=9" --test saturate --test "rewrite +seed=8"
-FUNC_TOP_RTL := $(filter-out %/salu_unit%.v %/salu_bank.v,$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)))
+FUNC_TOP_RTL := $(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(filter-out rtl/salu_unit%.v rtl/salu_bank.v,$(RTL_FILES)))
 GATE_UNIT    ?= $(UNIT_FINAL)
 GATE_TOP     ?= $(TOP_FINAL)
 

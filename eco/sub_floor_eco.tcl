@@ -395,6 +395,7 @@ puts $record [format "  chain %s (%d flops), between %s and %s, link %s" $chain_
 set chain [dict get $chains $chain_bit]
 dict set chain flops [linsert [dict get $chain flops] [expr {$chain_index + 1}] [$floor_flop getName]]
 dict set chain length [expr {[dict get $chain length] + 1}]
+dict set chain link_inverters [expr {[dict exists $chain link_inverters] ? [dict get $chain link_inverters] + 1 : 1}]
 dict set chains $chain_bit $chain
 write_chains $chains $build/scan/chains.json
 

@@ -283,11 +283,12 @@ proc output_term {inst} {
 # ----------------------------------------------------------------------------
 
 # The stitcher's chains.json as a dict: bit -> {clock length inverting_end
-# last_is_first_stage flops}. Flop names hold escaped brackets.
+# last_is_first_stage [link_inverters] flops}. Flop names hold escaped
+# brackets. link_inverters counts inverters that an ECO put between flops.
 proc json_chains {text} {
     set chains [dict create]
-    set header {"(\d+)": \{"clock": "(\w+)", "length": (\d+), "inverting_end": (\d), "last_is_first_stage": (\d), "flops": \[}
-    foreach {match bit clock length inverting last} [regexp -all -inline -indices $header $text] {
+    set header {"(\d+)": \{"clock": "(\w+)", "length": (\d+), "inverting_end": (\d), "last_is_first_stage": (\d), (?:"link_inverters": (\d+), )?"flops": \[}
+    foreach {match bit clock length inverting last links} [regexp -all -inline -indices $header $text] {
         set list_start [expr {[lindex $match 1] + 1}]
         set list_end [string first "\"\]\}" $text $list_start]
         set flops [string range $text $list_start $list_end]
@@ -302,9 +303,13 @@ proc json_chains {text} {
         if {[llength $names] != $length} {
             error "chain $bit lists [llength $names] flops for a length of $length"
         }
-        dict set chains $bit [dict create clock [string range $text {*}$clock] length $length \
-            inverting_end [string range $text {*}$inverting] last_is_first_stage [string range $text {*}$last] \
-            flops $names]
+        set chain [dict create clock [string range $text {*}$clock] length $length \
+            inverting_end [string range $text {*}$inverting] last_is_first_stage [string range $text {*}$last]]
+        if {[lindex $links 0] >= 0} {
+            dict set chain link_inverters [string range $text {*}$links]
+        }
+        dict set chain flops $names
+        dict set chains $bit $chain
     }
     if {[dict size $chains] == 0} {
         error "no chain read"
@@ -319,9 +324,13 @@ proc write_chains {chains path} {
     set lines {}
     foreach {bit chain} $chains {
         set flops [lmap name [dict get $chain flops] {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}]
-        lappend lines [format {  "%s": {"clock": "%s", "length": %d, "inverting_end": %d, "last_is_first_stage": %d, "flops": [%s]}} \
+        set links ""
+        if {[dict exists $chain link_inverters]} {
+            set links [format {"link_inverters": %d, } [dict get $chain link_inverters]]
+        }
+        lappend lines [format {  "%s": {"clock": "%s", "length": %d, "inverting_end": %d, "last_is_first_stage": %d, %s"flops": [%s]}} \
             $bit [dict get $chain clock] [dict get $chain length] [dict get $chain inverting_end] \
-            [dict get $chain last_is_first_stage] [join $flops {, }]]
+            [dict get $chain last_is_first_stage] $links [join $flops {, }]]
     }
     puts $out [join $lines ",\n"]
     puts $out "}"

@@ -45,7 +45,9 @@ def read_chains(path, expected):
         if entry["length"] != len(entry["flops"]) or entry["length"] < 1:
             raise CheckFailed(f"{path}: chain {number} length {entry['length']} against {len(entry['flops'])} flops listed")
         # Each SDFH inverts through QN, and an odd chain ends in an inverter.
-        invert = (entry["length"] + entry["inverting_end"]) % 2
+        # An ECO that splices a flop in behind an inverter lists the
+        # inverter under link_inverters.
+        invert = (entry["length"] + entry["inverting_end"] + entry.get("link_inverters", 0)) % 2
         chains[number] = (clock, entry["length"], invert)
     extra = sorted(set(report) - {str(n) for n in expected})
     if extra:
