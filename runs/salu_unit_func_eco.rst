@@ -144,3 +144,19 @@ hold, SUB_FLOOR to stage3_index[5]         --           +42.3 ps
 The new link into the flop has the least hold margin of the unit (6.4 ps,
 as fu-1's worst hold of 6.391 ps); the chain's other links and every
 functional path keep theirs.
+
+5 Scan flush of the revised unit
+================================
+
+The first scan flush of the final netlists (``make OUTLINE=spare
+scan-sim``) failed chain 0 of the revised unit: length 334 measured 334,
+but its output inverted. The chain is right: the new flop and its inverter
+together do not invert, so scan_in still reaches scan_out unchanged. The
+chain report could not say so, since the simulation took one inversion for
+each listed flop and one for an inverting end. The report now lists the
+inverters that an ECO puts between flops (``link_inverters``, 1 in chain 0),
+and the simulation counts them. The development build's report was written
+again with the ECO script's own procedures, without running the ECO again,
+so that the layout judged by fu-1 stayed as it was. With it every chain of
+both levels passes (36 chains on the final netlists, and the unit's 4 on
+its placed netlist).

@@ -159,10 +159,15 @@ def parse_result(path, mode, corner):
 # Skew is the spread of each clock's arrival over its sinks, taken midway
 # between early and late arrival so that the derates do not count twice.
 def skew(figures, blocks):
-    spread, unclocked = {}, []
+    spread, unclocked, spares = {}, [], []
     for clocks, pin, early, late in figures["arrivals"]:
         if early is None or late is None or clocks == "":
-            unclocked.append(pin)
+            # Spare flops have their clock pins tied until an ECO takes them,
+            # so they are counted apart.
+            if pin.split("/")[-2].startswith("spare_"):
+                spares.append(pin)
+            else:
+                unclocked.append(pin)
             continue
         if "," in clocks:
             raise Unreadable(f"{pin} is reached by {clocks}")
@@ -188,7 +193,7 @@ def skew(figures, blocks):
             "latest": {"ns": round(entry["latest"][0], 6), "pin": entry["latest"][1]},
             "levels": {level: [round(low, 6), round(high, 6)] for level, (low, high) in sorted(entry["levels"].items())},
         }
-    return result, unclocked
+    return result, unclocked, spares
 
 
 # ----------------------------------------------------------------------------
@@ -273,7 +278,7 @@ def main():
                 raise Unreadable(f"{mode} {corner}: {spef_misses} parasitic names not found in the netlist")
             if len(figures["blocks"]) != options.block_count:
                 raise Unreadable(f"{mode} {corner}: {len(figures['blocks'])} units linked")
-            spread, unclocked = skew(figures, figures["blocks"])
+            spread, unclocked, spares = skew(figures, figures["blocks"])
             run = {
                 "mode": mode, "corner": corner, "seconds": round(seconds, 1),
                 "setup_worst_ns": figures["setup_worst"], "setup_tns_ns": figures["setup_tns"],
@@ -283,7 +288,8 @@ def main():
                 "unannotated_drivers": figures["annotation"]["unannotated"],
                 "unannotated_loaded_drivers": figures["annotation"].get("unannotated_loaded"),
                 "partially_unannotated_drivers": figures["annotation"]["partially_unannotated"],
-                "unclocked_sinks": len(unclocked), "warnings": figures["warnings"], "skew": spread,
+                "unclocked_sinks": len(unclocked), "unclocked_spare_flops": len(spares),
+                "warnings": figures["warnings"], "skew": spread,
             }
             runs.append(run)
             print(f"{mode} {corner}: setup {run['setup_worst_ns']:.4f} ns, tns {run['setup_tns_ns']:.4f}, "

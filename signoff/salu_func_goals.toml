@@ -21,3 +21,9 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
+
+# Static drop no higher than the 1.2 base's after its IR ECO (run se-1: VDD
+# 7.458 mV) plus 1% of it, since the spares that the patch uses now switch.
+[[goal]]
+figure = "ir_drop_mv"
+max    = 7.53
