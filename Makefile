@@ -1127,3 +1127,21 @@ spare-pictures:
 	$(PYTHON) scripts/spare_map.py $(U)/final/salu_unit.def doc/images/salu_unit_spares.png --scale 6
 	$(PYTHON) scripts/spare_map.py $(FE)/final/salu_unit.def doc/images/salu_unit_spares_used.png --scale 6 \
 	    --used $$(grep -o '^spare_g[0-9]*_[a-z0-9_]*' $(FE)/reports/eco_patch.txt)
+
+# ----------------------------------------------------------------------------
+# Revision SUB_FLOOR (release 1.2): the top kept whole
+# ----------------------------------------------------------------------------
+
+.PHONY: func-top-unchanged
+
+# The sign-off command's frozen check refuses a start equal to the final
+# layout, so this stands in for it: the layout and netlist that salu-func
+# judged must be byte-equal to those that the base's run after its IR ECO
+# (salu-eco-spare) judged.
+func-top-unchanged:
+	@for file in layout/final.def layout/final.v; do \
+	    test -f $(SO_ECO)/$$file -a -f $(SO_FUNC_TOP)/$$file || { echo "func-top-unchanged: $$file missing"; exit 1; }; \
+	    if cmp -s $(SO_ECO)/$$file $(SO_FUNC_TOP)/$$file; then echo "same     $$file"; \
+	    else echo "DIFFERS  $$file"; exit 1; fi; \
+	done
+	@echo "the top judged by salu-func is the 1.2 base's after its IR ECO"

@@ -694,3 +694,61 @@ commit with the changes that its record describes.
      - 5,615
      - 6,139 die
      - *Unit functional ECO (SUB_FLOOR)*
+   * - st-2
+     - 236831c
+     - salu
+     - 1.2 base top before its IR ECO, whole run with ``--record``, PASS:
+       156.12 mW, VDD 1.499% (10.49 mV), VSS 1.619% (11.33 mV); hold +2.1
+       on a scan_in port into unit 7
+     - +100.65
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Labuan-SALU design specification*, 10.4
+   * - se-1
+     - a3cd26c
+     - salu
+     - 1.2 base top after its IR ECO (50 M8, 15 M9 straps), whole run with
+       ``--record``, PASS: VDD 7.46 mV (1.065%), VSS 7.02 mV (1.003%);
+       ECO targets OPEN (drops met, hot-spot rule open on both nets)
+     - +99.35
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Compact top IR ECO*, 7
+   * - ft-1
+     - a3cd26c
+     - salu
+     - the base top after its IR ECO with the revised unit, whole run with
+       ``--record``: 29 passed, FAIL on ``frozen`` (the command refuses a
+       start equal to the final layout) and the goals that need its
+       figures; VDD 7.461 mV, VSS 7.02 mV; levels passed on fu-1
+     - +99.35
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Unit functional ECO (SUB_FLOOR)*, 6
+   * - fl-s
+     - 7bc57f6
+     - salu + 8 x salu_unit
+     - flat timing of the 1.2 base before, after its IR ECO, and with the
+       revised unit, every mode at SS and FF (``make flat-timing``,
+       ``flat-timing-eco``, ``flat-timing-func``), PASS: setup +63.7,
+       +63.7, +55.1; hold +7.9, +7.8, +6.4; skew 66.5, 66.0, 66.1 ps
+     - +55.1
+     - 0
+     - +6.4
+     - --
+     - --
+     - --
+     - --
+     - *Unit functional ECO (SUB_FLOOR)*, 6

@@ -162,3 +162,29 @@ path; hold +9.4 ps; skew 79.8 ps at SS and 58.2 ps at FF, against 80.2 and
 58.1 ps before); ``make targets-eco`` 14 of 14, drop times 1.25 with the
 unit's (cu-1: 0.199% VDD, 0.206% VSS) 1.587% VDD and 1.488% VSS against 3%
 (2.131% and 2.267% before).
+
+7 The 1.2 base
+==============
+
+The 1.2 base (``OUTLINE=spare``) takes this script unchanged, on its own
+run before the ECO. Run st-2 (``SIGNOFF PASS salu-spare``, each unit at
+su-3's 16.34 mW, the top at 156.12 mW) gave VDD 10.49 mV at unit 3's node
+and VSS 11.33 mV at the clock leaf buffer on the spine's west edge, within
+0.1 mV of ct-1, and its regions above the targets are ct-1's, VDD's spine
+band reaching 2 um further south. The targets were set from it before the
+ECO ran (specification, section 10.4): VDD 7.87 mV, VSS 8.50 mV. The script
+added 50 M8 and 15 M9 straps, as on the compact top, and run se-1
+(``SIGNOFF PASS salu-eco-spare``) gave the figures below.
+
+=====  ==========  ==========  ==========  =========================================
+Net    st-2        Target      se-1        Worst place after
+=====  ==========  ==========  ==========  =========================================
+VDD    10.49 mV    7.87 mV     7.46 mV     unit 3's node (161.1, 200.3 um)
+VSS    11.33 mV    8.50 mV     7.02 mV     clock leaf buffer in the spine's west
+                                           band (33.5, 180.6 um)
+=====  ==========  ==========  ==========  =========================================
+
+``make OUTLINE=spare eco-targets`` reports OPEN: both drop targets met, and
+both nets' worst places still inside a hot region, as in release 1.1, for
+the same cause (section 5). The rows stand in ``signoff/pending``
+(``eco-targets-spare:hot-spot:VDD`` and ``VSS``).

@@ -160,3 +160,34 @@ again with the ECO script's own procedures, without running the ECO again,
 so that the layout judged by fu-1 stayed as it was. With it every chain of
 both levels passes (36 chains on the final netlists, and the unit's 4 on
 its placed netlist).
+
+6 The top with the revised unit
+===============================
+
+The top's own layout is the 1.2 base's after its IR ECO (run se-1, ``SIGNOFF
+PASS salu-eco-spare``). ``make OUTLINE=spare func-top`` merges its DEF with
+the revised unit's GDS, and the revised unit's views come from fu-1's
+extraction. Run ft-1 (``signoff run signoff/salu_func_eco.toml --record``)
+passed 29 checks, among them ``levels`` on fu-1, ``equiv`` and ``rtl`` of
+the top, the bench with the directed run on the patched copy, ``slack``
+(+99.35 ps, hold +2.7 ps) and ``ir`` (VDD 7.461 mV against se-1's 7.458,
+VSS 7.02 mV as se-1), and failed two. The frozen check stops with
+``frozen.start is the final layout itself``: the revision keeps the top's
+layout whole, so its start and its final layout are the same DEF, and a
+copy of it under another name gave the same error. The goals on the frozen
+check's figures (cells added, removed, moved, resized; nets routed again)
+then had no figures. The frozen row stands in ``signoff/pending`` as a fault
+of the command (``tool:``), and ``make func-top-unchanged`` stands in: the
+layout and netlist that ft-1 judged are byte-equal to those that se-1
+judged (seen to fail on a DEF with one orientation changed). The goals
+file of salu-func now holds only the drop bound (7.53 mV, se-1 plus 1%);
+ft-1 ran before that change, and no run of salu-func has been made since.
+
+Flat timing across both levels with the revised unit (``make OUTLINE=spare
+flat-timing-func``, run fl-s) passed in every mode at SS and FF: setup
++55.1 ps, hold +6.4 ps (the new scan link), skew 66.1 ps. The targets table
+(``make targets-func``) met 14 of 14, the drop times 1.25 at 1.659% on VDD
+and 1.513% on VSS. The directed SUB_FLOOR, ``saturate`` and ``rewrite``
+runs passed at gate level with the revised unit in the top's patched RTL
+and in the final top (``make gate-runs``), as did the scan flush of every
+chain, the four-state reset check and BIST on the final netlists.

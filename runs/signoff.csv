@@ -83,6 +83,48 @@ salu-eco-compact,setup_slack_ns,0.101795
 salu-eco-compact,synth_cells,19232
 salu-eco-compact,timed_endpoints,38288
 salu-eco-compact,wire_length_um,298851
+salu-eco-spare,bench_cycles,30407
+salu-eco-spare,bench_decision_latency_cycles,5
+salu-eco-spare,bench_headers_per_cycle,1
+salu-eco-spare,bench_rmw_window_cycles,4
+salu-eco-spare,bench_updates_per_unit_cycle,1
+salu-eco-spare,bench_workload_end_ns,25810.9
+salu-eco-spare,bench_workload_start_ns,10722.9
+salu-eco-spare,cell_area_um2,4762.21
+salu-eco-spare,core_area_um2,80544.1
+salu-eco-spare,die_area_um2,87787.9
+salu-eco-spare,die_aspect,1.5
+salu-eco-spare,excepted_endpoints,2952
+salu-eco-spare,exceptions,13
+salu-eco-spare,hold_slack_ns,0.002775
+salu-eco-spare,max_delays_ns,0.9
+salu-eco-spare,period_ns,0.943
+salu-eco-spare,power_mw,156.131
+salu-eco-spare,setup_slack_ns,0.099353
+salu-eco-spare,synth_cells,19232
+salu-eco-spare,timed_endpoints,38288
+salu-eco-spare,wire_length_um,294308
+salu-func,bench_cycles,30407
+salu-func,bench_decision_latency_cycles,5
+salu-func,bench_headers_per_cycle,1
+salu-func,bench_rmw_window_cycles,4
+salu-func,bench_updates_per_unit_cycle,1
+salu-func,bench_workload_end_ns,25810.9
+salu-func,bench_workload_start_ns,10722.9
+salu-func,cell_area_um2,4762.21
+salu-func,core_area_um2,80544.1
+salu-func,die_area_um2,87787.9
+salu-func,die_aspect,1.5
+salu-func,excepted_endpoints,2952
+salu-func,exceptions,13
+salu-func,hold_slack_ns,0.00273
+salu-func,max_delays_ns,0.9
+salu-func,period_ns,0.943
+salu-func,power_mw,156.18
+salu-func,setup_slack_ns,0.099353
+salu-func,synth_cells,19232
+salu-func,timed_endpoints,38288
+salu-func,wire_length_um,294308
 salu-spare,bench_cycles,30407
 salu-spare,bench_decision_latency_cycles,5
 salu-spare,bench_headers_per_cycle,1
@@ -99,7 +141,7 @@ salu-spare,exceptions,13
 salu-spare,hold_slack_ns,0.00211
 salu-spare,max_delays_ns,0.9
 salu-spare,period_ns,0.943
-salu-spare,power_mw,25.3709
+salu-spare,power_mw,156.119
 salu-spare,setup_slack_ns,0.100648
 salu-spare,synth_cells,19232
 salu-spare,timed_endpoints,38288

@@ -67,6 +67,7 @@ if [ "$OUTLINE" = spare ]; then
     step func-unit-views   make func-eco-views
     step func-top-layout   make func-top
     step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8 "${release[@]}"
+    step func-top-unchanged make func-top-unchanged
     step func-top-views    make func-top-views
 fi
 
