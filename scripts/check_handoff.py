@@ -297,7 +297,7 @@ def check_constraints(options):
                        "HANDOFF_LIBS": " ".join(libraries), "HANDOFF_NETLISTS": " ".join(netlists)}
         rows, seconds = run_timer(options, name, os.path.join(options.work, name.removesuffix(".sdc")), environment)
         inputs = outputs = clocks = None
-        bounded, findings = [], []
+        bounded, findings, spares = [], [], 0
         for row in rows:
             if row[0] == "ports" and len(row) == 4:
                 inputs, outputs, clocks = (int(value) for value in row[1:])
@@ -305,7 +305,11 @@ def check_constraints(options):
                 continue
             elif row[0] == "item" and len(row) == 4:
                 kind, port, slack = row[1:]
-                if slack and kind in ("input ports missing set_input_delay", "unconstrained endpoints"):
+                # Spare flops have their clock pins tied until an ECO takes
+                # them, so they are counted apart.
+                if kind == "unclocked register/latch pins" and port.split("/")[-2].startswith("spare_"):
+                    spares += 1
+                elif slack and kind in ("input ports missing set_input_delay", "unconstrained endpoints"):
                     bounded.append(f"{port} ({float(slack):.1f} ps slack to its bound)")
                 else:
                     findings.append(f"{kind}: {port}")
@@ -324,7 +328,7 @@ def check_constraints(options):
                 findings.append(line)
         print(f"{name}: {inputs} inputs, {outputs} outputs, {clocks} clocks; "
               f"timed by a delay bound only: {', '.join(bounded) or 'none'}; "
-              f"findings: {len(findings)} ({seconds:.0f} s)")
+              f"spare flops with tied clocks: {spares}; findings: {len(findings)} ({seconds:.0f} s)")
         for finding in findings[:10]:
             print(f"  {finding}")
         misses += [f"{name}: {finding}" for finding in findings]
