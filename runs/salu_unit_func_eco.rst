@@ -191,3 +191,10 @@ and 1.513% on VSS. The directed SUB_FLOOR, ``saturate`` and ``rewrite``
 runs passed at gate level with the revised unit in the top's patched RTL
 and in the final top (``make gate-runs``), as did the scan flush of every
 chain, the four-state reset check and BIST on the final netlists.
+
+The hand-off check of the final design (``make OUTLINE=spare handoff``)
+passed its constraint and pin parts and missed its timing part: the top's
+slow view gives the hold-fall arcs of ``ring_in_data[1]`` to ``[4]`` 10.3 to
+10.6 ps above flat timing, over the 10 ps tolerance, the view being the
+more pessimistic side. Its cause has not been found; the miss stands in
+``signoff/pending``.
