@@ -4,12 +4,13 @@
 
 THREADS := 4
 
-# The outline: compact (release 1.1, the default) or base (release 1.0,
-# still built by OUTLINE=base). Each outline builds in a folder of its own,
+# The outline: spare (release 1.2, the default: the compact outline with
+# spare cells), compact (release 1.1, OUTLINE=compact) or base (release 1.0,
+# OUTLINE=base). Each outline builds in a folder of its own,
 # and the sign-off configurations take it as their variant, so that runs
 # and records keep the two apart.
 OUTLINES := base compact spare
-OUTLINE  ?= compact
+OUTLINE  ?= spare
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is one of: $(OUTLINES))
 endif

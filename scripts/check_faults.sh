@@ -2,11 +2,11 @@
 # ============================================================================
 # check_faults.sh  --  the project's checks run on bad inputs
 # ============================================================================
-# check_faults.sh [BUILD] [WORK]   (OUTLINE=compact, the default, base or spare chooses the runs)
+# check_faults.sh [BUILD] [WORK]   (OUTLINE=spare, the default, compact or base chooses the runs)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-outline=${OUTLINE:-compact}
+outline=${OUTLINE:-spare}
 build=${1:-build/$outline}
 work=${2:-$build/faults}
 runs=build/signoff

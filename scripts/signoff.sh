@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 # The outline (OUTLINE=spare, the 1.2 base and the default, compact or base)
 # goes to make and, as the variant, to each sign-off run.
-export OUTLINE=${OUTLINE:-compact}
+export OUTLINE=${OUTLINE:-spare}
 variant=(-D "variant=$OUTLINE")
 log_dir=build/signoff/steps-$OUTLINE
 mkdir -p "$log_dir"
@@ -43,6 +43,19 @@ step() {
     tail -1 "$log_dir/$name.log"
 }
 
+# The earlier releases, each built again from this checkout in a folder of
+# its own (build/base, build/compact) and compared with its digests. They
+# share no file with the 1.2 build, so they run beside it, one after the
+# other, and the summary waits for them.
+lane_pid=""
+if [ "$OUTLINE" = spare ]; then
+    (
+        step release-1.0-layouts make release-1.0-layouts
+        step release-1.1-layouts make release-1.1-layouts
+    ) > "$log_dir/releases-lane.txt" 2>&1 &
+    lane_pid=$!
+fi
+
 # The unit to GDS and its whole run. The compact outline's unit views read
 # that run's extraction, so the views and the top follow it.
 step unit-layout make unit-final
@@ -66,7 +79,10 @@ if [ "$OUTLINE" = spare ]; then
     step func-unit-signoff signoff run signoff/salu_unit_func_eco.toml -j 6 "${release[@]}"
     step func-unit-views   make func-eco-views
     step func-top-layout   make func-top
-    step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8 "${release[@]}"
+    # A whole run, not a release run: its frozen check refuses a start that
+    # equals the final layout (signoff/pending, a 'tool:' row), and a
+    # release run allows nothing open. func-top-unchanged stands in.
+    step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8
     step func-top-unchanged make func-top-unchanged
     step func-top-views    make func-top-views
 fi
@@ -88,11 +104,9 @@ step reset-sim       make reset-sim
 step bist-sim        make bist-sim
 step handoff         make handoff
 
-# The earlier releases, each built again from this checkout and compared
-# with its digests
-if [ "$OUTLINE" = spare ]; then
-    step release-1.0-layouts make release-1.0-layouts
-    step release-1.1-layouts make release-1.1-layouts
+if [ -n "$lane_pid" ]; then
+    wait "$lane_pid"
+    cat "$log_dir/releases-lane.txt"
 fi
 
 echo

@@ -7,10 +7,11 @@ include = ["signoff/salu.limits.toml", "signoff/salu_bumps_$variant.toml",
 name    = "salu-eco-$variant"
 design  = "design.json"
 
-# The outline: compact (release 1.1, the default) or base (release 1.0), as
-# the make variable OUTLINE chooses: signoff run ... -D variant=base
+# The outline: spare (release 1.2's base, the default), compact (release 1.1)
+# or base (release 1.0), as the make variable OUTLINE chooses:
+# signoff run ... -D variant=compact
 [vars]
-variant    = "compact"
+variant    = "spare"
 unit_views = "build/$variant/salu_unit/views"
 unit_run   = "build/signoff/salu_unit-$variant"
 

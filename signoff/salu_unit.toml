@@ -6,10 +6,11 @@ include = "signoff/salu_unit.limits.toml"
 name    = "salu_unit-$variant"
 design  = "designs/salu_unit.json"
 
-# The outline: compact (release 1.1, the default) or base (release 1.0), as
-# the make variable OUTLINE chooses: signoff run ... -D variant=base
+# The outline: spare (release 1.2's base, the default), compact (release 1.1)
+# or base (release 1.0), as the make variable OUTLINE chooses:
+# signoff run ... -D variant=compact
 [vars]
-variant = "compact"
+variant = "spare"
 
 [files]
 synth = "build/$variant/salu_unit/synth/salu_unit.v"
