@@ -15,6 +15,10 @@ SYNTH          = gatesyn $(SYNTH_SCRIPT)
 # layout: OpenROAD commands, run by laypnr
 PNR            = laypnr -threads $(THREADS) -no_splash -no_init -exit
 
+# the top's view sessions: a timer setting that flow/salu/abstract.tcl reads
+VIEW_TIMING_TCL := tools/view_timing.tcl
+export FLOW_VIEW_TIMING := $(CURDIR)/$(VIEW_TIMING_TCL)
+
 # equivalence: reference and job are written by tools/equiv.sh
 EQUIV          = bash tools/equiv.sh
 
