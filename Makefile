@@ -396,7 +396,7 @@ TV := $(T)/views
 TOP_VIEW_SPEF := $(RUNS)/salu-$(OUTLINE)/parasitics/SS.spef
 
 $(T)/stamp/views: $(T)/final/salu.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl $(VIEW_TIMING_TCL),$(PNR_VALUES))
 
 $(TV)/salu.lef: $(T)/stamp/views
 	$(call pnr_stage,salu,abstract,$(T)/final/salu.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(TOP_VIEW_SPEF),abstract_slow)
@@ -541,7 +541,7 @@ eco-targets:
 ECO_VIEW_SPEF := $(SO_ECO)/parasitics/SS.spef
 
 $(EC)/stamp/views: $(EC)/final/salu.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_VIEW_SPEF) $(U)/views/salu_unit_typical.lib $(U)/views/salu_unit_fast.lib $(UNIT_VIEWS) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl $(VIEW_TIMING_TCL),$(PNR_VALUES))
 
 $(EC)/views/salu.lef: $(EC)/stamp/views
 	$(call pnr_stage,salu,abstract,$(EC)/final/salu.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(ECO_VIEW_SPEF),abstract_slow)
@@ -1062,7 +1062,7 @@ FUNC_TOP_VIEW_SPEF := $(SO_FUNC_TOP)/parasitics/SS.spef
 func-top-views: $(FT)/views/salu.lef
 
 $(FT)/stamp/views: $(EC)/final/salu.odb $(FE)/views/salu_unit.lef FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FUNC_TOP_VIEW_SPEF) $(FE)/views/salu_unit_slow.lib $(FE)/views/salu_unit_typical.lib $(FE)/views/salu_unit_fast.lib $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl,$(PNR_VALUES))
+	$(call stamp,$(filter-out FORCE,$^) $(FUNC_TOP_VIEW_SPEF) $(FE)/views/salu_unit_slow.lib $(FE)/views/salu_unit_typical.lib $(FE)/views/salu_unit_fast.lib $(SDC_INPUTS) $(FLOW_COMMON) flow/salu/abstract.tcl $(VIEW_TIMING_TCL),$(PNR_VALUES))
 
 $(FT)/views/salu.lef: $(FT)/stamp/views
 	$(call pnr_stage,salu,abstract,$(EC)/final/salu.odb,FLOW_UNIT_BUILD=$(CURDIR)/$(FE) FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(FUNC_TOP_VIEW_SPEF),abstract_slow)

@@ -30,6 +30,11 @@ file mkdir $views/reports
 # input arcs by up to 24 ps against flat timing.
 read_spef $::env(FLOW_VIEW_SPEF)
 
+# Each input of a gate is timed on its own, as sign-off's timer and flat
+# timing do: two inputs on one net timed as switching together put four
+# input hold arcs over 10 ps above flat timing.
+source $::env(FLOW_VIEW_TIMING)
+
 write_timing_model -library_name salu_$corner -cell_name salu $views/salu_$corner.lib
 report_clock_latency > $views/reports/latency_$corner.rpt
 
