@@ -752,3 +752,19 @@ commit with the changes that its record describes.
      - --
      - --
      - *Unit functional ECO (SUB_FLOOR)*, 6
+   * - ho-1
+     - 69b1d77
+     - salu + 8 x salu_unit
+     - ``make handoff`` of the final 1.2 design (development build), the
+       top's views written again with each gate input timed on its own:
+       PASS; views against flat timing at SS hold +0.44, setup -0.39, FF
+       hold +0.23, setup -0.20 ps (at f275715, before the setting: SS hold
+       +10.63 ps on four ring_in_data arcs, FAIL)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Unit functional ECO (SUB_FLOOR)*, 6

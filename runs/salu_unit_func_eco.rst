@@ -196,5 +196,15 @@ The hand-off check of the final design (``make OUTLINE=spare handoff``)
 passed its constraint and pin parts and missed its timing part: the top's
 slow view gives the hold-fall arcs of ``ring_in_data[1]`` to ``[4]`` 10.3 to
 10.6 ps above flat timing, over the 10 ps tolerance, the view being the
-more pessimistic side. Its cause has not been found; the miss stands in
-``signoff/pending``.
+more pessimistic side. The cause was the layout tool's timer in the view
+session: by default it times two inputs of one gate that share a net as
+switching together, which OpenSTA, used by sign-off, flat timing and the
+check, does not. ``ring_in_data[1]`` reaches an AO332x1 on two inputs
+(A2, A3), so the view's data arrived 10.4 ps earlier at the ring node's
+frame register than flat timing's. The top's views are now written with
+each input timed on its own (commits 3e783a0, 69b1d77; the setting is in
+the tool layer). ``make handoff`` on the development build, with only the
+top's views written again, then passed: slow hold worst +0.44 ps, slow
+setup -0.39 ps, fast hold +0.23 ps, fast setup -0.20 ps, outputs within
+2.6 ps. The unit's views keep the tool's default, since the top's layout
+reads them; their agreement with flat timing is not measured.
