@@ -22,8 +22,11 @@ The ports, registers and outcomes are defined in *Labuan-SALU interface*.
 1.1 Outline
 -----------
 
-Release 1.1 hands over the compact outline (``OUTLINE=compact``, the
-default). The block is a rectangle of 241.92 x 362.88 um (87,788 um2), its
+Release 1.2 hands over the compact outline with spare cells
+(``OUTLINE=spare``, the default) and revision SUB_FLOOR (section 9). Its
+outline, pins and bumps are release 1.1's (``OUTLINE=compact``, still
+buildable and equal to release 1.1's layouts by ``make
+release-1.1-layouts``). The block is a rectangle of 241.92 x 362.88 um (87,788 um2), its
 west edge 1.5 times its north edge, and its views are written in R0. In
 that orientation a spine of top logic, 62.688 um wide, runs along the west
 edge, and the eight units of 167.184 x 36.72 um stand in one column east of
@@ -393,12 +396,17 @@ the macro's data.
 ===================
 
 ``make handoff`` copies the views of both levels into ``build/handoff`` and
-checks the copies. It reads built results only: the top after its IR ECO
-(``make eco eco-views``), the unit, both sign-off runs of those layouts and
-the results of ``make flat-timing-eco`` and ``make targets-eco``. ``make
-signoff`` builds all of these from the checkout, runs every level's sign-off
-and the project's own checks, and ends with ``make handoff``. The files of
-the top are listed below.
+checks the copies. It reads built results only. For release 1.2
+(``OUTLINE=spare``) these are the final design: the unit after its
+functional ECO (``make func-eco func-eco-views``), the top after its IR ECO
+with that unit inside (``make func-top func-top-views``), the sign-off runs
+``salu_unit-func`` and ``salu-func`` of those layouts and the results of
+``make flat-timing-func`` and ``make targets-func``. For releases 1.1 and
+1.0 they are the top after its IR ECO, the unit, their runs and ``make
+flat-timing-eco`` and ``make targets-eco``. ``make signoff`` builds all of
+these from the checkout, runs every level's sign-off and the project's own
+checks, and ends with ``make handoff``. The files of the top are listed
+below.
 
 =====================================  ==========================================
 File                                   Contents
@@ -497,15 +505,15 @@ fixed cells named ``spare_gNN_<function>``, in groups of 13 and a tie cell,
 and stand over each level's logic area on a regular grid (*Labuan-SALU
 floorplan*, section 6). The table below gives them by level.
 
-=========  ======  =============  ===========================================
-Level      Groups  Spare cells    Place
-=========  ======  =============  ===========================================
-salu_unit  8       104 and 8 ties  west of the bank row, over the register
-                                   block, the ring node and both lanes
-salu       28      364 and 28      along the spine, over the crossbar, the
-                   ties            deferred-key table, the decision logic and
-                                   the ring node
-=========  ======  =============  ===========================================
+=========  ======  ===============  ===========================================
+Level      Groups  Spare cells      Place
+=========  ======  ===============  ===========================================
+salu_unit  8       104 and 8 ties   west of the bank row, over the register
+                                    block, the ring node and both lanes
+salu       28      364 and 28 ties  along the spine, over the crossbar, the
+                                    deferred-key table, the decision logic and
+                                    the ring node
+=========  ======  ===============  ===========================================
 
 Each group holds INVx1, INVx3, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
 AOI22x1, OAI21x1 and XOR2x1 in SLVT, two SDFHx1 scan flops in LVT and a

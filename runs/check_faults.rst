@@ -205,8 +205,8 @@ parasitics) and these four.
 ======================  ============================================  ===================================================
 Check                   Bad input                                     First failing line
 ======================  ============================================  ===================================================
-floorplan rules         bank 2 moved 24 nm south (``bank-off-track``) ``FAIL bank pins on M4 tracks: 210 of 1680 bank
-                                                                      pins off the M4 tracks``
+floorplan rules         bank 2 moved 24 nm south                      ``FAIL bank pins on M4 tracks: 210 of 1680 bank
+                        (``bank-off-track``)                          pins off the M4 tracks``
 floorplan rules         settings with ten units (``top-die-over``)    ``FAIL top die after rounding: 302.40 x 453.60 um
                                                                       = 137,169 um2, at most 91,700 um2 (compact)``
 ECO targets             both nets' worst places inside a hot spot,    ``VDD worst place g_unit[3].u_unit (161.122,
