@@ -952,11 +952,14 @@ func-synth: $(FU_SYNTH)/synth/salu_unit.v
 $(FU_SYNTH)/stamp/synth: $(MACRO_LIB) FORCE
 	$(call stamp,$(RTL_FILES) eco/sub_floor_rtl.patch $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
 
+# The patched copy is made by the recipe, so its file list is taken from
+# rtl/, not from the copy, which a clean build does not have when make reads
+# this file.
 $(FU_SYNTH)/synth/salu_unit.v: $(FU_SYNTH)/stamp/synth
 	$(MAKE) --no-print-directory func-sources
 	@mkdir -p $(FU_SYNTH)/synth $(FU_SYNTH)/logs
 	@echo "== salu_unit synth (patched)"
-	SYNTH_TOP=salu_unit SYNTH_OUT_DIR=$(FU_SYNTH)/synth SYNTH_RTL="$(sort $(wildcard $(FUNC_SRC)/rtl/*.v))" SYNTH_BLACKBOX= \
+	SYNTH_TOP=salu_unit SYNTH_OUT_DIR=$(FU_SYNTH)/synth SYNTH_RTL="$(sort $(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)))" SYNTH_BLACKBOX= \
 	SYNTH_SDC=$(UNIT_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH) > $(FU_SYNTH)/logs/synth.log 2>&1 || { tail -30 $(FU_SYNTH)/logs/synth.log; exit 1; }
 

@@ -13,7 +13,21 @@ variant=(-D "variant=$OUTLINE")
 log_dir=build/signoff/steps-$OUTLINE
 mkdir -p "$log_dir"
 results=$log_dir/results.txt
-: > "$results"
+
+# SIGNOFF_FROM=STEP runs the sequence from that step on, in a build where
+# the steps before it have run: their results are kept, and the earlier
+# releases' comparisons are not repeated. Without it every step runs.
+from=${SIGNOFF_FROM:-}
+if [ -n "$from" ]; then
+    if ! grep -q "^[A-Z]* $from " "$results" 2>/dev/null; then
+        echo "SIGNOFF_FROM=$from: no earlier result of that step in $results"
+        exit 2
+    fi
+    awk -v step="$from" '$2 == step { exit } { print }' "$results" > "$results.kept"
+    mv "$results.kept" "$results"
+else
+    : > "$results"
+fi
 
 # RELEASE=1 makes the whole runs of the unit and of the top after its ECO,
 # and on the 1.2 base those of the functional ECO, release runs, which add
@@ -28,6 +42,10 @@ fi
 step() {
     local name=$1
     shift
+    if [ -n "$from" ]; then
+        [ "$name" = "$from" ] || return 0
+        from=""
+    fi
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$log_dir/$name.log" 2>&1; then
@@ -48,7 +66,7 @@ step() {
 # share no file with the 1.2 build, so they run beside it, one after the
 # other, and the summary waits for them.
 lane_pid=""
-if [ "$OUTLINE" = spare ]; then
+if [ "$OUTLINE" = spare ] && [ -z "$from" ]; then
     (
         step release-1.0-layouts make release-1.0-layouts
         step release-1.1-layouts make release-1.1-layouts
