@@ -37,8 +37,8 @@ if [ "${RELEASE:-0}" = 1 ]; then
     release=(--release)
 fi
 
-# A step that passes with items left open (its last line says OPEN) is
-# counted apart from those that passed.
+# A step that passes with items left open (its last line says OPEN, make's
+# own directory lines aside) is counted apart from those that passed.
 step() {
     local name=$1
     shift
@@ -49,7 +49,7 @@ step() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        if tail -1 "$log_dir/$name.log" | grep -qw OPEN; then
+        if grep -v '^make\[[0-9]*\]: \(Entering\|Leaving\) directory' "$log_dir/$name.log" | tail -1 | grep -qw OPEN; then
             echo "OPEN $name ($((SECONDS - start)) s)" | tee -a "$results"
         else
             echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
@@ -58,7 +58,7 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
         tail -20 "$log_dir/$name.log"
     fi
-    tail -1 "$log_dir/$name.log"
+    grep -v '^make\[[0-9]*\]: \(Entering\|Leaving\) directory' "$log_dir/$name.log" | tail -1
 }
 
 # The earlier releases, each built again from this checkout in a folder of
