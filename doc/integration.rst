@@ -440,9 +440,11 @@ OpenSTA against the netlist and against the top's view and leave no port
 unconstrained, and the LEF's pins must match the GDS's. The top's views
 are compared with flat timing of the final netlists on every port arc at
 SS and FF, with a tolerance of 10 ps. The views are written from the
-sign-off extraction of the layout, the one handed over with them, and
-after the ECO they agree with flat timing within 8.3 ps on every arc
-(*Hand-off views and checks*).
+sign-off extraction of the layout, the one handed over with them, each
+gate input timed on its own as sign-off's timer does. In release 1.2 they
+agree with flat timing within 2.61 ps on every arc (SS hold within 0.44
+ps; *Release 1.2*); in release 1.1 within 8.3 ps (*Hand-off views and
+checks*).
 
 8 Static IR drop
 ================

@@ -1,6 +1,261 @@
 .. ============================================================================
-.. release.rst  --  releases 1.1 and 1.0, each from one clean build
+.. release.rst  --  releases 1.2, 1.1 and 1.0, each from a clean build
 .. ============================================================================
+
+===========
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 base (``OUTLINE=spare``, the default since commit
+0378a40: the compact outline with spare cells at both levels) with
+revision SUB_FLOOR (*Labuan-SALU design specification*, section 10) made
+on it as a metal-only ECO of the unit.
+
+It was built from a clean checkout of commit 69b1d77, with ``build/``
+linked to an empty folder, by ``RELEASE=1 make signoff``. That command did
+not finish the sequence alone. It built the 1.2 base unit to GDS and ran
+its whole sign-off as a release run (r12-u), wrote its views from that
+run's extraction, built the top to GDS and ran its whole sign-off before
+the IR ECO (r12-t), ran the compact IR ECO script on the base top's own
+drop report and the top's release run after it (r12-e), and, beside the
+1.2 build in folders of their own, rebuilt releases 1.0's and 1.1's final
+layouts and compared them with their digests. It then stopped at
+``func-layout``: the synthesis of the patched sources took its file list
+from the patched copy when make read the Makefile, before the recipe had
+made the copy, so in a clean build it had no source files (the
+development build had the copy from earlier runs). The command was
+stopped there, the fault was fixed in commit 5314aab (the list now comes
+from ``rtl/``), and the same build, pulled to 5314aab, went on with
+``RELEASE=1 SIGNOFF_FROM=func-layout make signoff``: the functional ECO on
+the base unit's routed database and its release run (r12-fu), the top
+after its IR ECO with the revised unit's views and GDS and its whole run
+(r12-ft), the project's own checks on the final netlists and ``make
+handoff`` from the final design. Commit 5314aab changes only that file
+list and the option to go on from a step; the patched synthesis and the
+revised unit's layout are byte-equal to the development build's, which
+was made with the old list. Release 1.2 therefore comes from one clean
+build but from two commands, not one.
+
+The first command ran from 18:18 to 20:37, the second from 20:38 to
+22:13; the second printed ``29 passed, 1 open, 0 failed`` (exit 0),
+counting the first command's results of the steps before
+``func-layout``. A step that reports OPEN is counted apart, and the
+summary named ``func-top-signoff`` (r12-ft, ``SIGNOFF OPEN``). It counted
+``eco-targets`` as passed, although that step printed ``ECO-TARGETS OPEN:
+2 open with their reasons, none else missed``: the script took make's
+last directory line as the step's verdict. That was fixed after the build
+(commit ec16a65); counted right, the 30 steps are 28 passed, 2 open and
+0 failed.
+
+An earlier clean build of commit 0378a40 was stopped by hand after 20
+minutes, during the top's sign-off run, to take in the fix of the top's
+timing views (commits 3e783a0, 69b1d77); nothing of it is used.
+
+Every layout of the release build is byte-identical to the development
+build's whose runs are su-3, st-2, se-1 and fu-1 (final DEFs of the base
+unit, the base top, the top after its IR ECO and the revised unit compare
+equal), so the development records (*Unit functional ECO (SUB_FLOOR)*,
+*Compact top IR ECO*, section 7) describe these layouts.
+
+Release 1.2's base layers are the 1.2 base's, not release 1.1's: the spare
+cells change every layer of both levels. The revision itself changes only
+wires and vias of the unit (44 nets routed again), so a later revision on
+the 1.2 base can be made in metal.
+
+1.1 Summary
+===========
+
+The table below gives each step with its result and time, as
+``scripts/signoff.sh`` printed them. The two earlier releases' steps ran
+beside the 1.2 build.
+
+===================  ======  ============================================================
+Step                 Time    Result
+===================  ======  ============================================================
+unit-layout          67 s    PASS, the 1.2 base unit to GDS
+release-1.0-layouts  390 s   PASS, release 1.0's layouts built again: 6 of 6 equal their
+                             digests
+unit-signoff         981 s   PASS, r12-u, ``SIGNOFF PASS salu_unit-spare``, release run
+unit-views           23 s    PASS, the base unit's views from r12-u's extraction
+top-layout           163 s   PASS, the base top to GDS and its bump feed points
+release-1.1-layouts  2793 s  PASS, release 1.1's layouts built again (with the unit's
+                             whole run and the top's extraction, power and drop): 6 of 6
+                             equal their digests
+top-signoff          3802 s  PASS, r12-t, ``SIGNOFF PASS salu-spare``, whole run
+eco-layout           29 s    PASS, the compact IR ECO script on r12-t's drop report, its
+                             GDS and picture
+eco-signoff          3062 s  PASS, r12-e, ``SIGNOFF PASS salu-eco-spare``, release run
+eco-views            19 s    PASS, the top's views from r12-e's extraction
+func-layout          31 s    PASS, second command, at 5314aab: synthesis of the patched
+                             RTL, the functional ECO on the base unit's routed database,
+                             its GDS
+func-unit-signoff    1018 s  PASS, r12-fu, ``SIGNOFF PASS salu_unit-func``, release run
+func-unit-views      11 s    PASS, the revised unit's views from r12-fu's extraction
+func-top-layout      20 s    PASS, the top after its IR ECO with the revised unit's GDS
+func-top-signoff     2812 s  OPEN, r12-ft, ``SIGNOFF OPEN salu-func``, whole run (frozen:
+                             a fault of the command, pending)
+func-top-unchanged   0 s     PASS, r12-ft's DEF and netlist byte-equal to r12-e's (stands
+                             in for frozen)
+func-top-views       21 s    PASS, the final top's views from r12-ft's extraction
+eco-targets          0 s     PASS, as printed; the check reports OPEN: drops met,
+                             hot-spot rule open on both nets
+flat-timing          416 s   PASS, before the IR ECO, every mode at SS and FF
+flat-timing-eco      393 s   PASS, after the IR ECO, every mode at SS and FF
+targets              13 s    PASS, 14 of 14 met, before the IR ECO
+targets-eco          16 s    PASS, 14 of 14 met, after the IR ECO
+flat-timing-func     324 s   PASS, the final design, every mode at SS and FF
+targets-func         11 s    PASS, 14 of 14 met, the final design
+sub-floor-timing     20 s    PASS, stage 1 and scan links before and after the ECO
+gate-runs            73 s    PASS, directed SUB_FLOOR, saturate and rewrite runs at gate
+                             level
+scan-sim             9 s     PASS, all 36 chains on the final netlists
+reset-sim            6 s     PASS, RTL and final netlists of both levels
+bist-sim             8 s     PASS, every unit on the final netlists
+handoff              508 s   PASS, the final design's views: constraints and pins pass,
+                             views within 2.61 ps of flat timing (SS hold +0.44 ps)
+===================  ======  ============================================================
+
+1.2 Figures
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Value
+     - Run
+   * - die, unit and top
+     - 6,139.0 um2; 87,787.9 um2, aspect 1.5
+     - r12-u, r12-e
+   * - unit utilization
+     - 53.88% (spares included)
+     - r12-u
+   * - base unit setup at SS, hold at FF
+     - +54.4 ps, +7.0 ps
+     - r12-u
+   * - revised unit setup, hold
+     - +54.2 ps, +6.4 ps
+     - r12-fu
+   * - top before the IR ECO
+     - +100.6 ps, +2.1 ps
+     - r12-t
+   * - top after the IR ECO
+     - +99.4 ps, +2.8 ps
+     - r12-e
+   * - top with the revised unit
+     - +99.4 ps, +2.7 ps
+     - r12-ft
+   * - flat setup, hold, final design
+     - +55.1 ps, +6.4 ps
+     - ``flat-timing-func``
+   * - core clock skew
+     - 66.1 ps at SS, 42.0 ps at FF
+     - ``flat-timing-func``
+   * - functional ECO
+     - cells added, removed, moved, resized 0, 0, 0, 0; nets routed again 44 (at most 100)
+     - r12-fu
+   * - power, steady state
+     - 156.18 mW (estimate)
+     - r12-ft
+   * - unit power
+     - 16.35 mW (estimate)
+     - r12-fu
+   * - drop, unit
+     - VDD 1.83 mV (0.261%), VSS 1.45 mV (0.207%)
+     - r12-fu
+   * - drop, top before the IR ECO
+     - VDD 10.49 mV (1.499%), VSS 11.33 mV (1.619%)
+     - r12-t
+   * - drop, top after the IR ECO
+     - VDD 7.46 mV (1.065%), VSS 7.02 mV (1.003%)
+     - r12-e
+   * - drop, top with the revised unit
+     - VDD 7.46 mV (1.066%), VSS 7.02 mV (1.003%)
+     - r12-ft
+   * - sum x 1.25, final design
+     - VDD 1.659% / VSS 1.513%
+     - ``targets-func``
+   * - sum x 1.25 before the IR ECO
+     - VDD 2.200% / VSS 2.282%
+     - ``targets``
+   * - views against flat timing
+     - within 2.61 ps on every arc at SS and FF (SS hold +0.44 ps)
+     - ``handoff``
+
+1.3 Open, weak and not run
+==========================
+
+* Release 1.2 comes from one clean build and two commands, not one: the
+  first stopped at ``func-layout`` on a fault of the Makefile that only a
+  clean build shows (fixed in 5314aab), and the second went on from that
+  step in the same build. No single ``RELEASE=1 make signoff`` has run the
+  whole sequence on one commit.
+* The summary line counted the OPEN ``eco-targets`` step as passed
+  (fixed in ec16a65, after the build; no release build has run the fix).
+* ``salu-func`` (r12-ft) reports OPEN, not PASS: its ``frozen`` check
+  refuses a start equal to the final layout ("frozen.start is the final
+  layout itself"), since the revision leaves the top's own layout whole.
+  The row stands in ``signoff/pending`` as a fault of the command, and
+  ``make func-top-unchanged`` stands in for it (the top's DEF and netlist
+  that r12-ft judged are byte-equal to r12-e's). For the same reason the
+  run is a whole run, not a release run: a release run allows nothing
+  open. Every other check of r12-ft passed.
+* The IR ECO's hot-spot rule is open on both nets, as in release 1.1
+  (``signoff/pending``, rows ``eco-targets-spare:hot-spot:VDD`` and
+  ``VSS``): the drop targets are met, and the worst places stay at unit
+  3's node (VDD) and in the spine's west band (VSS), set by the five-column
+  bump grid.
+* Hold is thinner than release 1.1's: the top +2.8 ps after its IR ECO
+  (on ``scan_in`` ports into unit 7; release 1.1 +9.5 ps), the revised unit
+  +6.4 ps on the new scan link into SUB_FLOOR's flop, flat +6.4 ps.
+  All are positive.
+* The netlist patch forces the decoded SUB select, not op bit 0 as the RTL
+  patch does; ``equiv`` proves the function against the patched RTL's
+  synthesis.
+* The unit's timing views are written with the layout tool's default
+  timing of gate inputs that share a net, since the top's layout reads
+  them and releases 1.0 and 1.1 must stay byte-equal; only the top's views
+  are compared with flat timing by the hand-off check.
+* DRC ran on the windows that the sign-off command drew. Power and drop
+  rest on the register file's stated 1.2 mW and its typical-only timing
+  view.
+
+1.4 Excerpts
+============
+
+The verdict lines of the five runs, then some checks of r12-fu and of r12-ft,
+as the sign-off command printed them in ``build/signoff/steps-spare/``; the
+last lines of the second command's own log follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS salu_unit-spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS salu-spare: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS salu-eco-spare: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS salu_unit-func: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN salu-func (not signed off): 31 passed; open: frozen; not applicable: antenna, faults
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 671 s
+   PASS  goals        7 of 7 items passed, 0 s
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 14 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+
+.. code-block:: text
+
+   == handoff: make handoff
+   PASS handoff (508 s)
+
+   open: func-top-signoff
+   29 passed, 1 open, 0 failed
 
 ===========
 Release 1.1
@@ -23,7 +278,7 @@ the unit, the top and the top after its ECO), whose runs cu-1, ct-1 and
 ce-1 are described in *Compact top IR ECO* and *Labuan-SALU floorplan*,
 section 5.
 
-1.1 Summary
+2.1 Summary
 ===========
 
 The table below gives each step with its result and time, as
@@ -56,7 +311,7 @@ handoff              528 s   PASS: constraints of every mode load with no uncons
                              against flat timing within 10 ps, worst 8.64 ps (SS hold)
 ===================  ======  ==========================================================
 
-1.2 Figures
+2.2 Figures
 ===========
 
 ===============================  ==============================  ===================
@@ -88,7 +343,7 @@ unit's run r11-u and unchanged by the ECO; the lanes stand west of the bank
 row in the compact unit, and this path, not the bank read (+435 ps at
 global route), sets it. Hold, +9.4 ps, is above release 1.0's +8.5 ps.
 
-1.3 Open, weak and not run
+2.3 Open, weak and not run
 ==========================
 
 * The compact ECO's hot-spot rule is open on both nets (``signoff/pending``,
@@ -105,7 +360,7 @@ global route), sets it. Hold, +9.4 ps, is above release 1.0's +8.5 ps.
 
 
 
-1.4 Excerpts
+2.4 Excerpts
 ============
 
 The verdict lines of the three runs, and some of r11-e's checks, as the

@@ -768,3 +768,65 @@ commit with the changes that its record describes.
      - --
      - --
      - *Unit functional ECO (SUB_FLOOR)*, 6
+   * - r12-u
+     - 69b1d77
+     - salu_unit
+     - release 1.2 build (1.2 base, spare cells), release run, PASS
+     - +54.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,595
+     - 6,139 die
+     - *Release 1.2*
+   * - r12-t
+     - 69b1d77
+     - salu
+     - release 1.2 build, the base top's whole run before its IR ECO, PASS
+     - +100.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
+   * - r12-e
+     - 69b1d77
+     - salu
+     - release 1.2 build, release run after the IR ECO, PASS
+     - +99.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
+   * - r12-fu
+     - 5314aab
+     - salu_unit
+     - release 1.2 build, the unit after the functional ECO (SUB_FLOOR),
+       release run, PASS; 0 cells changed, 44 nets routed again
+     - +54.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,595
+     - 6,139 die
+     - *Release 1.2*
+   * - r12-ft
+     - 5314aab
+     - salu
+     - release 1.2 build, the top after its IR ECO with the revised unit,
+       whole run, OPEN (frozen: a fault of the command, pending)
+     - +99.4
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
