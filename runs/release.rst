@@ -30,10 +30,12 @@ from ``rtl/``), and the same build, pulled to 5314aab, went on with
 the base unit's routed database and its release run (r12-fu), the top
 after its IR ECO with the revised unit's views and GDS and its whole run
 (r12-ft), the project's own checks on the final netlists and ``make
-handoff`` from the final design. Commit 5314aab changes only that file
-list and the option to go on from a step; the patched synthesis and the
-revised unit's layout are byte-equal to the development build's, which
-was made with the old list. Release 1.2 therefore comes from one clean
+handoff`` from the final design. From 69b1d77 to 5314aab the build
+changed only in that file list and the option to go on from a step; the
+other changes are records, documents, two pictures and the text of
+``signoff/pending`` (the own hand-off row removed, the frozen row's reason
+extended). The patched synthesis and the revised unit's layout are
+byte-equal to the development build's, which was made with the old list. Release 1.2 therefore comes from one clean
 build but from two commands, not one.
 
 The first command ran from 18:18 to 20:37, the second from 20:38 to
