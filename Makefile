@@ -830,6 +830,35 @@ handoff:
 	    --sdc $(HANDOFF)/salu/salu_func.sdc --work $(HANDOFF_CHECKS)/timing --json $(HANDOFF_CHECKS)/timing.json
 	@echo "hand-off views in $(HANDOFF)"
 
+# The unit's timing views against its netlist and parasitics alone, in the
+# functional mode with the test controls free as the views are written,
+# from the hand-off set that make handoff wrote. Neither target is a step of
+# make handoff: the unit's views keep the layout tool's default timing of
+# two gate inputs on one net, which puts some input hold arcs over the
+# tolerance on the pessimistic side (see the release record), and the
+# second target writes them again with each input timed on its own, into a
+# folder of its own that no stage reads, and compares those.
+# $(call unit_view_check,slow view,fast view,name)
+unit_view_check = $(CHECK_HANDOFF) timing --top salu_unit --block-count 0 \
+	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) --macro-lib $(MACRO_LIB) --slow-view $(1) --fast-view $(2) \
+	--netlist $(HANDOFF)/salu_unit/salu_unit.v --top-spef $(HANDOFF)/salu_unit/salu_unit.spef \
+	--sdc $(HANDOFF)/salu_unit/salu_unit_func.sdc --free scan_en test_mode \
+	--work $(HANDOFF_CHECKS)/$(3) --json $(HANDOFF_CHECKS)/$(3).json
+
+OWN_VIEWS := $(CHECKS)/unit_views_own_inputs
+
+.PHONY: handoff-unit-timing handoff-unit-timing-own-inputs
+handoff-unit-timing:
+	$(call unit_view_check,$(HANDOFF)/salu_unit/salu_unit_slow.lib,$(HANDOFF)/salu_unit/salu_unit_fast.lib,unit_timing)
+
+handoff-unit-timing-own-inputs: $(OWN_VIEWS)/salu_unit.lef
+	$(call unit_view_check,$(OWN_VIEWS)/salu_unit_slow.lib,$(OWN_VIEWS)/salu_unit_fast.lib,unit_timing_own_inputs)
+
+$(OWN_VIEWS)/salu_unit.lef: FORCE
+	rm -rf $(@D); mkdir -p $(@D)/reports
+	$(call pnr_stage,salu_unit,abstract_own_inputs,$(HANDOFF_UNIT_FINAL)/salu_unit.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(HANDOFF)/salu_unit/salu_unit.spef,abstract_slow)
+	$(call pnr_stage,salu_unit,abstract_own_inputs,$(HANDOFF_UNIT_FINAL)/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(HANDOFF)/salu_unit/salu_unit.spef FLOW_CELL_LIBS="$(FAST_LIBS)",abstract_fast)
+
 # Every level from this checkout to GDS, each level's whole sign-off run and
 # the project's own checks. Every step runs, and the summary names each
 # failure; the failures are the next work.

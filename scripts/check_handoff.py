@@ -5,7 +5,9 @@
 """Checks the hand-off views of the top: that its stand-alone constraints
 time every port (constraints), that its Liberty views agree with flat timing
 of the netlists and parasitics on every port path (timing), and that the
-LEF's pins match the GDS's pin shapes and labels (pins).
+LEF's pins match the GDS's pin shapes and labels (pins). With --block-count
+0, the timing check compares a block's own views with its netlist and
+parasitics alone; an input may then have arcs to more than one clock.
 
 Exit 0 when the check passes, 1 when it finds a miss, 2 when a run or an
 input can't be read.
@@ -202,8 +204,11 @@ def view_arcs(path):
             kind = KINDS[timing_type]
             if timing_type == "rising_edge" and "sdf_cond" in timing.attributes:
                 kind = "early"
-            if ports.setdefault(name, (direction, clock)) != (direction, clock):
-                raise Unreadable(f"{path}: {name} has arcs to more than one clock")
+            entry = ports.setdefault(name, (direction, []))
+            if entry[0] != direction:
+                raise Unreadable(f"{path}: {name} has arcs of two directions")
+            if clock not in entry[1]:
+                entry[1].append(clock)
             tables = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
             for table in timing.groups:
                 if table.kind in tables:
@@ -344,13 +349,17 @@ def check_constraints(options):
 def check_timing(options):
     views = {corner: view_arcs(getattr(options, f"{corner}_view")) for corner in CORNERS}
     ports = views["slow"][1]
-    if views["fast"][1] != ports:
+    if {name: (direction, sorted(clocks)) for name, (direction, clocks) in views["fast"][1].items()} != \
+            {name: (direction, sorted(clocks)) for name, (direction, clocks) in ports.items()}:
         raise Unreadable("the slow and fast views differ in their clocked ports")
+    several = sorted(name for name, (direction, clocks) in ports.items() if direction != "input" and len(clocks) > 1)
+    if several:
+        raise Unreadable(f"outputs with arcs to more than one clock are not compared: {', '.join(several)}")
     port_list = os.path.join(options.work, "ports.txt")
     os.makedirs(options.work, exist_ok=True)
     with open(port_list, "w") as target:
-        for name, (direction, clock) in sorted(ports.items()):
-            target.write(f"{direction} {{{name}}} {clock}\n")
+        for name, (direction, clocks) in sorted(ports.items()):
+            target.write(f"{direction} {{{name}}} {' '.join(sorted(clocks))}\n")
 
     # With the unit's views in place of its netlist, the run repeats the
     # conditions under which the top's views were written, which measures
@@ -358,7 +367,9 @@ def check_timing(options):
     def corner_run(corner):
         libraries = liberty_copies(getattr(options, f"{corner}_libs") + [options.macro_lib],
                                    os.path.join(options.work, "liberty", corner))
-        if options.unit_views:
+        if options.block_count == 0:
+            netlists, unit_spef = [need(options.netlist[0])], ""
+        elif options.unit_views:
             libraries.append(need(options.unit_views[list(CORNERS).index(corner)]))
             netlists, unit_spef = [need(options.netlist[0])], ""
         else:
@@ -370,7 +381,7 @@ def check_timing(options):
             "HANDOFF_BLOCK": options.block, "HANDOFF_BLOCK_COUNT": str(options.block_count),
             "HANDOFF_TOP_SPEF": need(top_spef), "HANDOFF_BLOCK_SPEF": unit_spef,
             "HANDOFF_SLEW": str(SLEW_PS), "HANDOFF_LOAD": str(LOAD_FF),
-            "HANDOFF_PORTS": os.path.abspath(port_list)}
+            "HANDOFF_PORTS": os.path.abspath(port_list), "HANDOFF_FREE": " ".join(options.free)}
         return run_timer(options, f"ports {corner}", os.path.join(options.work, corner), environment,
                            max(1, options.threads // len(CORNERS)))
 
@@ -561,6 +572,8 @@ def main():
     parser.add_argument("--top-spef", nargs="+", default=[], help="one for both corners, or slow and fast")
     parser.add_argument("--unit-netlist")
     parser.add_argument("--unit-spef")
+    parser.add_argument("--free", nargs="*", default=[],
+                        help="ports whose case analysis the views were written without (timing)")
     parser.add_argument("--unit-views", nargs=2, help="slow and fast views that stand in for the unit's netlist")
     parser.add_argument("--lef")
     parser.add_argument("--gds")
@@ -577,7 +590,7 @@ def main():
               "pins": ["lef", "gds", "layer_map"]}[options.check]
     if options.check == "constraints" and not options.shell_of:
         needed.append("netlist")
-    if options.check == "timing" and not options.unit_views:
+    if options.check == "timing" and not options.unit_views and options.block_count:
         needed += ["unit_netlist", "unit_spef"]
     missing = [f"--{name.replace('_', '-')}" for name in needed if not getattr(options, name)]
     if missing:

@@ -117,6 +117,10 @@ foreach command $skipped {
     rename handoff_$command $command
 }
 
+# A block's views are written with its test controls free, so that one view
+# serves every mode at the top; they are freed here as well.
+foreach name [need HANDOFF_FREE] { unset_case_analysis [get_ports $name] }
+
 # Output arrivals are read as they stand, so every launch edge must be at 0.
 foreach clock [all_clocks] {
     if {[lindex [$clock waveform] 0] != 0} { error "HANDOFF: [get_name $clock] does not rise at 0" }
@@ -135,14 +139,20 @@ set outputs {}
 set channel [open [need_file [need HANDOFF_PORTS]]]
 foreach line [split [read $channel] \n] {
     if {$line eq ""} continue
-    lassign $line direction name clock
-    if {$direction eq "input"} {
-        set_input_delay 0 -clock $clock [get_ports $name]
-        lappend inputs [list $name $clock]
-    } else {
-        set_output_delay 0 -clock $clock [get_ports $name]
-        lappend outputs [list $name $clock]
+    set direction [lindex $line 0]
+    set name [lindex $line 1]
+    set add {}
+    foreach clock [lrange $line 2 end] {
+        if {$direction eq "input"} {
+            set_input_delay 0 -clock $clock {*}$add [get_ports $name]
+            lappend inputs [list $name $clock]
+        } else {
+            set_output_delay 0 -clock $clock {*}$add [get_ports $name]
+            lappend outputs [list $name $clock]
+        }
+        set add -add_delay
     }
+    if {[llength [lrange $line 2 end]] > 1} { set several($name) 1 }
 }
 close $channel
 
@@ -230,6 +240,11 @@ proc margin {end side} {
 
 foreach entry $inputs {
     lassign $entry name clock
+    # A port of several clocks is timed against one of them at a time.
+    if {[info exists several($name)]} {
+        unset_input_delay [get_ports $name]
+        set_input_delay 0 -clock $clock [get_ports $name]
+    }
     foreach edge {rise fall} {
         foreach {side kind} {max setup min hold} {
             set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side \
