@@ -446,6 +446,21 @@ agree with flat timing within 2.61 ps on every arc (SS hold within 0.44
 ps; *Release 1.2*); in release 1.1 within 8.3 ps (*Hand-off views and
 checks*).
 
+The unit's views are compared the same way with the unit's own flat
+timing, the unit alone, its test controls left free as the views are
+written (``make handoff-unit-timing``, not a step of ``make handoff``). In
+release 1.2 they agree within 5.93 ps on every arc but seven
+``ring_in_data`` input hold arcs at SS, where the slow view asks 10.3 to
+10.7 ps more hold than flat timing, over the 10 ps tolerance (run uv-1).
+The unit's views keep the layout tool's default timing of two gate inputs
+on one net, since the top's layout reads them and releases 1.0 and 1.1
+must stay byte-equal. The difference asks more hold than the unit needs,
+so a chip team that times the unit from its views errs on the safe side on
+those inputs. Written again with each gate input timed on its own (``make
+handoff-unit-timing-own-inputs``) the views agree within 0.93 ps on every
+arc; those views are a comparison and are not in the hand-off set
+(*Release 1.2*, section 1.3).
+
 8 Static IR drop
 ================
 

@@ -11,53 +11,28 @@ Release 1.2 is the 1.2 base (``OUTLINE=spare``, the default since commit
 revision SUB_FLOOR (*Labuan-SALU design specification*, section 10) made
 on it as a metal-only ECO of the unit.
 
-It was built from a clean checkout of commit 69b1d77, with ``build/``
-linked to an empty folder, by ``RELEASE=1 make signoff``. That command did
-not finish the sequence alone. It built the 1.2 base unit to GDS and ran
-its whole sign-off as a release run (r12-u), wrote its views from that
-run's extraction, built the top to GDS and ran its whole sign-off before
-the IR ECO (r12-t), ran the compact IR ECO script on the base top's own
-drop report and the top's release run after it (r12-e), and, beside the
-1.2 build in folders of their own, rebuilt releases 1.0's and 1.1's final
-layouts and compared them with their digests. It then stopped at
-``func-layout``: the synthesis of the patched sources took its file list
-from the patched copy when make read the Makefile, before the recipe had
-made the copy, so in a clean build it had no source files (the
-development build had the copy from earlier runs). The command was
-stopped there, the fault was fixed in commit 5314aab (the list now comes
-from ``rtl/``), and the same build, pulled to 5314aab, went on with
-``RELEASE=1 SIGNOFF_FROM=func-layout make signoff``: the functional ECO on
-the base unit's routed database and its release run (r12-fu), the top
-after its IR ECO with the revised unit's views and GDS and its whole run
-(r12-ft), the project's own checks on the final netlists and ``make
-handoff`` from the final design. From 69b1d77 to 5314aab the build
-changed only in that file list and the option to go on from a step; the
-other changes are records, documents, two pictures and the text of
-``signoff/pending`` (the own hand-off row removed, the frozen row's reason
-extended). The patched synthesis and the revised unit's layout are
-byte-equal to the development build's, which was made with the old list. Release 1.2 therefore comes from one clean
-build but from two commands, not one.
+It was built from a clean checkout of commit 8c7ace7, with ``build/``
+linked to an empty folder, by one command, ``RELEASE=1 make signoff``,
+from 01:54 to 03:55 on 22 December 2026 (2 h 0 min), with no second
+command and no step started by hand. That command built the 1.2 base unit
+to GDS and ran its sign-off as a release run (r12c-u), wrote its views
+from that run's extraction, built the top to GDS and ran its whole
+sign-off before the IR ECO (r12c-t), ran the compact IR ECO script on the
+base top's own drop report and the top's release run after it (r12c-e),
+synthesized the patched sources, made the functional ECO on the base
+unit's routed database and ran the revised unit's release run (r12c-fu),
+put the revised unit's views and GDS into the top after its IR ECO and ran
+that top's whole run (r12c-ft), ran the project's own checks on the final
+netlists and ``make handoff`` from the final design, and, beside the 1.2
+build in folders of their own, rebuilt releases 1.0's and 1.1's final
+layouts and compared them with their digests. It printed ``28 passed, 2
+open, 0 failed`` and exited with status 0.
 
-The first command ran from 18:18 to 20:37, the second from 20:38 to
-22:13; the second printed ``29 passed, 1 open, 0 failed`` (exit 0),
-counting the first command's results of the steps before
-``func-layout``. A step that reports OPEN is counted apart, and the
-summary named ``func-top-signoff`` (r12-ft, ``SIGNOFF OPEN``). It counted
-``eco-targets`` as passed, although that step printed ``ECO-TARGETS OPEN:
-2 open with their reasons, none else missed``: the script took make's
-last directory line as the step's verdict. That was fixed after the build
-(commit ec16a65); counted right, the 30 steps are 28 passed, 2 open and
-0 failed.
-
-An earlier clean build of commit 0378a40 was stopped by hand after 20
-minutes, during the top's sign-off run, to take in the fix of the top's
-timing views (commits 3e783a0, 69b1d77); nothing of it is used.
-
-Every layout of the release build is byte-identical to the development
-build's whose runs are su-3, st-2, se-1 and fu-1 (final DEFs of the base
-unit, the base top, the top after its IR ECO and the revised unit compare
-equal), so the development records (*Unit functional ECO (SUB_FLOOR)*,
-*Compact top IR ECO*, section 7) describe these layouts.
+Every figure that the records give for the five runs, the project's own
+checks and the hand-off equals that of the earlier two-command build of
+release 1.2 (runs r12-u to r12-ft, section 1.5) to the digits that the
+records give; the earlier build's layouts are no longer at hand, so they
+were not compared byte for byte.
 
 Release 1.2's base layers are the 1.2 base's, not release 1.1's: the spare
 cells change every layer of both levels. The revision itself changes only
@@ -68,53 +43,51 @@ the 1.2 base can be made in metal.
 ===========
 
 The table below gives each step with its result and time, as
-``scripts/signoff.sh`` printed them. The two earlier releases' steps ran
-beside the 1.2 build.
+``scripts/signoff.sh`` printed them, in the order in which they ended.
+The two earlier releases' steps ran beside the 1.2 build.
 
 ===================  ======  ============================================================
 Step                 Time    Result
 ===================  ======  ============================================================
-unit-layout          67 s    PASS, the 1.2 base unit to GDS
-release-1.0-layouts  390 s   PASS, release 1.0's layouts built again: 6 of 6 equal their
+unit-layout          30 s    PASS, the 1.2 base unit to GDS
+release-1.0-layouts  201 s   PASS, release 1.0's layouts built again: 6 of 6 equal their
                              digests
-unit-signoff         981 s   PASS, r12-u, ``SIGNOFF PASS salu_unit-spare``, release run
-unit-views           23 s    PASS, the base unit's views from r12-u's extraction
-top-layout           163 s   PASS, the base top to GDS and its bump feed points
-release-1.1-layouts  2793 s  PASS, release 1.1's layouts built again (with the unit's
+unit-signoff         505 s   PASS, r12c-u, ``SIGNOFF PASS salu_unit-spare``, release run
+unit-views           6 s     PASS, the base unit's views from r12c-u's extraction
+top-layout           65 s    PASS, the base top to GDS and its bump feed points
+release-1.1-layouts  1254 s  PASS, release 1.1's layouts built again (with the unit's
                              whole run and the top's extraction, power and drop): 6 of 6
                              equal their digests
-top-signoff          3802 s  PASS, r12-t, ``SIGNOFF PASS salu-spare``, whole run
-eco-layout           29 s    PASS, the compact IR ECO script on r12-t's drop report, its
+top-signoff          1837 s  PASS, r12c-t, ``SIGNOFF PASS salu-spare``, whole run
+eco-layout           21 s    PASS, the compact IR ECO script on r12c-t's drop report, its
                              GDS and picture
-eco-signoff          3062 s  PASS, r12-e, ``SIGNOFF PASS salu-eco-spare``, release run
-eco-views            19 s    PASS, the top's views from r12-e's extraction
-func-layout          31 s    PASS, second command, at 5314aab: synthesis of the patched
-                             RTL, the functional ECO on the base unit's routed database,
-                             its GDS
-func-unit-signoff    1018 s  PASS, r12-fu, ``SIGNOFF PASS salu_unit-func``, release run
-func-unit-views      11 s    PASS, the revised unit's views from r12-fu's extraction
-func-top-layout      20 s    PASS, the top after its IR ECO with the revised unit's GDS
-func-top-signoff     2812 s  OPEN, r12-ft, ``SIGNOFF OPEN salu-func``, whole run (frozen:
-                             a fault of the command, pending)
-func-top-unchanged   0 s     PASS, r12-ft's DEF and netlist byte-equal to r12-e's (stands
-                             in for frozen)
-func-top-views       21 s    PASS, the final top's views from r12-ft's extraction
-eco-targets          0 s     PASS, as printed; the check reports OPEN: drops met,
-                             hot-spot rule open on both nets
-flat-timing          416 s   PASS, before the IR ECO, every mode at SS and FF
-flat-timing-eco      393 s   PASS, after the IR ECO, every mode at SS and FF
-targets              13 s    PASS, 14 of 14 met, before the IR ECO
-targets-eco          16 s    PASS, 14 of 14 met, after the IR ECO
-flat-timing-func     324 s   PASS, the final design, every mode at SS and FF
-targets-func         11 s    PASS, 14 of 14 met, the final design
-sub-floor-timing     20 s    PASS, stage 1 and scan links before and after the ECO
-gate-runs            73 s    PASS, directed SUB_FLOOR, saturate and rewrite runs at gate
+eco-signoff          1705 s  PASS, r12c-e, ``SIGNOFF PASS salu-eco-spare``, release run
+eco-views            9 s     PASS, the top's views from r12c-e's extraction
+func-layout          21 s    PASS, synthesis of the patched RTL, the functional ECO on
+                             the base unit's routed database, its GDS
+func-unit-signoff    478 s   PASS, r12c-fu, ``SIGNOFF PASS salu_unit-func``, release run
+func-unit-views      6 s     PASS, the revised unit's views from r12c-fu's extraction
+func-top-layout      10 s    PASS, the top after its IR ECO with the revised unit's GDS
+func-top-signoff     1517 s  OPEN, r12c-ft, ``SIGNOFF OPEN salu-func``, whole run
+                             (frozen: a fault of the command, pending)
+func-top-unchanged   1 s     PASS, r12c-ft's DEF and netlist byte-equal to r12c-e's
+                             (stands in for frozen)
+func-top-views       9 s     PASS, the final top's views from r12c-ft's extraction
+eco-targets          0 s     OPEN, drops met, hot-spot rule open on both nets
+flat-timing          195 s   PASS, before the IR ECO, every mode at SS and FF
+flat-timing-eco      197 s   PASS, after the IR ECO, every mode at SS and FF
+targets              7 s     PASS, 14 of 14 met, before the IR ECO
+targets-eco          7 s     PASS, 14 of 14 met, after the IR ECO
+flat-timing-func     200 s   PASS, the final design, every mode at SS and FF
+targets-func         7 s     PASS, 14 of 14 met, the final design
+sub-floor-timing     15 s    PASS, stage 1 and scan links before and after the ECO
+gate-runs            55 s    PASS, directed SUB_FLOOR, saturate and rewrite runs at gate
                              level
-scan-sim             9 s     PASS, all 36 chains on the final netlists
-reset-sim            6 s     PASS, RTL and final netlists of both levels
-bist-sim             8 s     PASS, every unit on the final netlists
-handoff              508 s   PASS, the final design's views: constraints and pins pass,
-                             views within 2.61 ps of flat timing (SS hold +0.44 ps)
+scan-sim             4 s     PASS, all 36 chains on the final netlists
+reset-sim            3 s     PASS, RTL and final netlists of both levels
+bist-sim             4 s     PASS, every unit on the final netlists
+handoff              312 s   PASS, the final design's views: constraints and pins pass,
+                             views within 2.61 ps (SS hold +0.44 ps) of flat timing
 ===================  ======  ============================================================
 
 1.2 Figures
@@ -129,25 +102,25 @@ handoff              508 s   PASS, the final design's views: constraints and pin
      - Run
    * - die, unit and top
      - 6,139.0 um2; 87,787.9 um2, aspect 1.5
-     - r12-u, r12-e
+     - r12c-u, r12c-e
    * - unit utilization
      - 53.88% (spares included)
-     - r12-u
+     - r12c-u
    * - base unit setup at SS, hold at FF
      - +54.4 ps, +7.0 ps
-     - r12-u
+     - r12c-u
    * - revised unit setup, hold
      - +54.2 ps, +6.4 ps
-     - r12-fu
+     - r12c-fu
    * - top before the IR ECO
      - +100.6 ps, +2.1 ps
-     - r12-t
+     - r12c-t
    * - top after the IR ECO
      - +99.4 ps, +2.8 ps
-     - r12-e
+     - r12c-e
    * - top with the revised unit
      - +99.4 ps, +2.7 ps
-     - r12-ft
+     - r12c-ft
    * - flat setup, hold, final design
      - +55.1 ps, +6.4 ps
      - ``flat-timing-func``
@@ -156,25 +129,25 @@ handoff              508 s   PASS, the final design's views: constraints and pin
      - ``flat-timing-func``
    * - functional ECO
      - cells added, removed, moved, resized 0, 0, 0, 0; nets routed again 44 (at most 100)
-     - r12-fu
+     - r12c-fu
    * - power, steady state
      - 156.18 mW (estimate)
-     - r12-ft
+     - r12c-ft
    * - unit power
      - 16.35 mW (estimate)
-     - r12-fu
+     - r12c-fu
    * - drop, unit
      - VDD 1.83 mV (0.261%), VSS 1.45 mV (0.207%)
-     - r12-fu
+     - r12c-fu
    * - drop, top before the IR ECO
      - VDD 10.49 mV (1.499%), VSS 11.33 mV (1.619%)
-     - r12-t
+     - r12c-t
    * - drop, top after the IR ECO
      - VDD 7.46 mV (1.065%), VSS 7.02 mV (1.003%)
-     - r12-e
+     - r12c-e
    * - drop, top with the revised unit
      - VDD 7.46 mV (1.066%), VSS 7.02 mV (1.003%)
-     - r12-ft
+     - r12c-ft
    * - sum x 1.25, final design
      - VDD 1.659% / VSS 1.513%
      - ``targets-func``
@@ -188,21 +161,16 @@ handoff              508 s   PASS, the final design's views: constraints and pin
 1.3 Open, weak and not run
 ==========================
 
-* Release 1.2 comes from one clean build and two commands, not one: the
-  first stopped at ``func-layout`` on a fault of the Makefile that only a
-  clean build shows (fixed in 5314aab), and the second went on from that
-  step in the same build. No single ``RELEASE=1 make signoff`` has run the
-  whole sequence on one commit.
-* The summary line counted the OPEN ``eco-targets`` step as passed
-  (fixed in ec16a65, after the build; no release build has run the fix).
-* ``salu-func`` (r12-ft) reports OPEN, not PASS: its ``frozen`` check
+* ``salu-func`` (r12c-ft) reports OPEN, not PASS: its ``frozen`` check
   refuses a start equal to the final layout ("frozen.start is the final
   layout itself"), since the revision leaves the top's own layout whole.
-  The row stands in ``signoff/pending`` as a fault of the command, and
-  ``make func-top-unchanged`` stands in for it (the top's DEF and netlist
-  that r12-ft judged are byte-equal to r12-e's). For the same reason the
-  run is a whole run, not a release run: a release run allows nothing
-  open. Every other check of r12-ft passed.
+  The same refusal came in r12-ft, in run frozen-retry after the sign-off
+  command's notes changed, and again in r12c-ft. The row stands in
+  ``signoff/pending`` as a fault of the command, and ``make
+  func-top-unchanged`` stands in for it (the top's DEF and netlist that
+  r12c-ft judged are byte-equal to r12c-e's). For the same reason the run
+  is a whole run, not a release run: a release run allows nothing open.
+  Every other check of r12c-ft passed.
 * The IR ECO's hot-spot rule is open on both nets, as in release 1.1
   (``signoff/pending``, rows ``eco-targets-spare:hot-spot:VDD`` and
   ``VSS``): the drop targets are met, and the worst places stay at unit
@@ -215,10 +183,21 @@ handoff              508 s   PASS, the final design's views: constraints and pin
 * The netlist patch forces the decoded SUB select, not op bit 0 as the RTL
   patch does; ``equiv`` proves the function against the patched RTL's
   synthesis.
-* The unit's timing views are written with the layout tool's default
-  timing of gate inputs that share a net, since the top's layout reads
-  them and releases 1.0 and 1.1 must stay byte-equal; only the top's views
-  are compared with flat timing by the hand-off check.
+* The unit's handed-over timing views are written with the layout tool's
+  default timing of gate inputs that share a net, since the top's layout
+  reads them and releases 1.0 and 1.1 must stay byte-equal. Compared with
+  the unit's flat timing alone (``make handoff-unit-timing``, run uv-1 on
+  this build's hand-off set) they fail the 10 ps tolerance on seven
+  ``ring_in_data`` input hold arcs at SS (bits 0 and 2 to 7, falling): the
+  slow view asks 10.3 to 10.7 ps more hold on them than flat timing. Every
+  other arc agrees within 5.03 ps at SS (setup, ``ring_in_valid``) and
+  5.93 ps at FF (hold, ``ring_in_data[7]``), clock-to-output within 0.93
+  ps. Written again with each gate input timed on its own (``make
+  handoff-unit-timing-own-inputs``, run uv-2) they agree within 0.93 ps on
+  every arc, but those views are a comparison only: they are not in the
+  hand-off set, and neither target is a step of ``make handoff`` or ``make
+  signoff``. The same check given the slow view as the fast one fails (run
+  uv-3, 848 misses, the fast clock-to-output up to 168.79 ps off).
 * DRC ran on the windows that the sign-off command drew. Power and drop
   rest on the register file's stated 1.2 mW and its typical-only timing
   view.
@@ -226,9 +205,10 @@ handoff              508 s   PASS, the final design's views: constraints and pin
 1.4 Excerpts
 ============
 
-The verdict lines of the five runs, then some checks of r12-fu and of r12-ft,
-as the sign-off command printed them in ``build/signoff/steps-spare/``; the
-last lines of the second command's own log follow.
+The verdict lines of the five runs, then some checks of r12c-fu and of
+r12c-ft, as the sign-off command printed them in
+``build/signoff/steps-spare/``; the last lines of the command's own output
+follow (the ``frozen`` line of r12c-ft is cut after its first words).
 
 .. code-block:: text
 
@@ -240,13 +220,13 @@ last lines of the second command's own log follow.
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 74 s
-   PASS  equiv        6 of 6 items passed, 671 s
+   PASS  frozen       6 of 6 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 145 s
    PASS  goals        7 of 7 items passed, 0 s
 
 .. code-block:: text
 
-   OPEN  frozen       0 of 1 items passed, 14 s
+   OPEN  frozen       0 of 1 items passed, 9 s
            error run: frozen.start is the final layout itself [open: tool: ...]
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        9 of 9 items passed, 0 s
@@ -254,10 +234,52 @@ last lines of the second command's own log follow.
 .. code-block:: text
 
    == handoff: make handoff
-   PASS handoff (508 s)
+   PASS handoff (312 s)
+   hand-off views in build/spare/handoff
 
-   open: func-top-signoff
-   29 passed, 1 open, 0 failed
+   open: func-top-signoff eco-targets
+   28 passed, 2 open, 0 failed
+
+1.5 Earlier builds
+==================
+
+Three earlier clean builds of release 1.2 are not the release; their
+runs stay in *Labuan-SALU runs*.
+
+* Commit 69b1d77, then 5314aab, runs r12-u, r12-t, r12-e, r12-fu and
+  r12-ft: ``RELEASE=1 make signoff`` on a clean checkout of 69b1d77 built
+  and signed off the base (r12-u and r12-e release runs, r12-t whole run)
+  and rebuilt both earlier releases' layouts (6 of 6 equal each), then
+  stopped at ``func-layout``: the synthesis of the patched sources took
+  its file list from the patched copy when make read the Makefile, before
+  the recipe had made the copy, so in a clean build it had no source
+  files. The fault was fixed in commit 5314aab (the list now comes from
+  ``rtl/``), and the same build, pulled to 5314aab, went on with
+  ``RELEASE=1 SIGNOFF_FROM=func-layout make signoff`` (r12-fu release run
+  PASS, r12-ft OPEN on the frozen row, own checks and hand-off PASS). The
+  second command printed ``29 passed, 1 open, 0 failed``, counting the
+  OPEN ``eco-targets`` step as passed, a fault of the summary fixed in
+  commit ec16a65. Its final layouts were byte-identical to the development
+  build's (runs su-3, st-2, se-1 and fu-1), which the development records
+  describe (*Unit functional ECO (SUB_FLOOR)*, *Compact top IR ECO*,
+  section 7). That build came from two commands, not one, which is why it
+  was built again. Every figure that the records give for its runs, own
+  checks and hand-off equals the one-command build's (section 1.2).
+* Commit 7267f78: one ``RELEASE=1 make signoff`` on a clean checkout, which
+  passed every step up to ``func-top-layout`` and was ended during
+  ``func-top-signoff`` when its machine was replaced. Nothing of it is
+  used.
+* Commit 0378a40: stopped by hand after 20 minutes, during the top's
+  sign-off run, to take in the fix of the top's timing views (commits
+  3e783a0, 69b1d77). Nothing of it is used.
+
+From 5314aab to 8c7ace7 the build changed in two places: the summary of
+``make signoff`` counts a step whose last line says OPEN apart (ec16a65),
+and the hand-off timing check can compare a block's own views alone, with
+inputs of several clocks (8c7ace7; the top's check gave the same result
+files as before on the development build's hand-off set, run ho-2). The
+other changes are records, documents, pictures and the text of
+``signoff/pending``.
 
 ===========
 Release 1.1

@@ -777,7 +777,7 @@ commit with the changes that its record describes.
      - +7.0
      - 0
      - 0
-     - 5,595
+     - 5,615
      - 6,139 die
      - *Release 1.2*
    * - r12-t
@@ -830,3 +830,143 @@ commit with the changes that its record describes.
      - 19,232
      - 87,788 die
      - *Release 1.2*
+   * - frozen-retry
+     - a704616
+     - salu
+     - ``signoff run signoff/salu_func_eco.toml --only frozen`` on the
+       development build after the sign-off command's notes changed: OPEN,
+       the same refusal ("frozen.start is the final layout itself")
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 1.2*, 1.3
+   * - ho-2
+     - 8c7ace7
+     - salu + 8 x salu_unit
+     - the top's hand-off timing check with the check extended to a
+       block's own views (development build's hand-off set): result table
+       and port list byte-equal to ho-1's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 1.2*, 1.5
+   * - r12c-u
+     - 8c7ace7
+     - salu_unit
+     - release 1.2 build from one command (1.2 base, spare cells), release
+       run, PASS
+     - +54.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,615
+     - 6,139 die
+     - *Release 1.2*
+   * - r12c-t
+     - 8c7ace7
+     - salu
+     - release 1.2 build from one command, the base top's whole run before
+       its IR ECO, PASS
+     - +100.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
+   * - r12c-e
+     - 8c7ace7
+     - salu
+     - release 1.2 build from one command, release run after the IR ECO,
+       PASS
+     - +99.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
+   * - r12c-fu
+     - 8c7ace7
+     - salu_unit
+     - release 1.2 build from one command, the unit after the functional
+       ECO (SUB_FLOOR), release run, PASS; 0 cells changed, 44 nets routed
+       again
+     - +54.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,595
+     - 6,139 die
+     - *Release 1.2*
+   * - r12c-ft
+     - 8c7ace7
+     - salu
+     - release 1.2 build from one command, the top after its IR ECO with
+       the revised unit, whole run, OPEN (frozen: a fault of the command,
+       pending)
+     - +99.4
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 19,232
+     - 87,788 die
+     - *Release 1.2*
+   * - uv-1
+     - 8c7ace7
+     - salu_unit
+     - ``make handoff-unit-timing`` on r12c's hand-off set: the unit's
+       handed-over views against its own flat timing, FAIL: 7 misses,
+       ``ring_in_data`` bits 0 and 2 to 7, hold at SS, the view over flat
+       timing by +10.3 to +10.7 ps; other arcs within +5.03 ps (SS setup)
+       and +5.93 ps (FF hold), clock-to-output within 0.93 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 1.2*, 1.3
+   * - uv-2
+     - 8c7ace7
+     - salu_unit
+     - ``make handoff-unit-timing-own-inputs`` on r12c's hand-off set: the
+       unit's views written again with each gate input timed on its own,
+       PASS: within 0.93 ps on every arc (SS setup +0.07, hold +0.10; FF
+       setup +0.04, hold -0.03; clock-to-output -0.93 at SS, -0.47 at FF)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 1.2*, 1.3
+   * - uv-3
+     - 8c7ace7
+     - salu_unit
+     - the same check with uv-2's slow view given as the fast view (a bad
+       input): FAIL, as it should: 848 misses, at FF setup +138.37, hold
+       +52.15 and clock-to-output +168.79 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 1.2*, 1.3
