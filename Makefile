@@ -927,6 +927,28 @@ compare-release-1.1:
 	$(PYTHON) scripts/compare_layouts.py --build build/compact --digests $(RELEASE_1_1_DIGESTS)
 
 # ----------------------------------------------------------------------------
+# Release 1.2's layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: release-1.2-layouts compare-release-1.2
+
+RELEASE_1_2_DIGESTS := runs/release_1.2_layouts.sha256
+
+# As release 1.1's, with the base's drop report and the unit's extraction
+# read by the two ECOs: the IR ECO on the top, then revision SUB_FLOOR on
+# the unit and the top's GDS merged with the revised unit.
+release-1.2-layouts:
+	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row unit-final
+	signoff run signoff/salu_unit.toml -D variant=spare -j 6
+	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row unit-views top-route
+	signoff run signoff/salu.toml -D variant=spare -j 8 --only parasitics,power,ir
+	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row eco func-eco func-top
+	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row compare-release-1.2
+
+compare-release-1.2:
+	$(PYTHON) scripts/compare_layouts.py --build build/spare --revision --digests $(RELEASE_1_2_DIGESTS)
+
+# ----------------------------------------------------------------------------
 # Bank arrangements of the compact unit
 # ----------------------------------------------------------------------------
 

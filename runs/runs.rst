@@ -970,3 +970,38 @@ commit with the changes that its record describes.
      - --
      - --
      - *Release 1.2*, 1.3
+   * - d12
+     - e22258e
+     - salu_unit, salu
+     - release 1.2's final layouts built from a clean clone, build/ empty
+       (the steps of make release-1.2-layouts, 945 s): unit whole run
+       SIGNOFF PASS (+54.4 / +7.0 ps, 16.34 mW), the top's extraction,
+       power and drop (156.12 mW, VSS 11.33 mV, 1.619%), both equal to
+       r12c-u and r12c-t; the nine digests written from it
+       (runs/release_1.2_layouts.sha256)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - d12-f
+     - e22258e+
+     - salu
+     - make compare-release-1.2 on d12's build after a changed ECO
+       setting (the IR ECO's drop target 0.25 to 0.30): FAIL, as it
+       should, 6 of 9 equal (the top after its IR ECO, DEF and GDS, and
+       the top's GDS with the revised unit differ). Two script changes
+       tried before it (the strap width floor 1.3 to 1.4 um, the M8 and M9
+       spacing 1.0 to 2.0 um) bind no strap: the ECO ran again and gave
+       the same layout, 9 of 9 equal
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -12,6 +12,11 @@ two writes of the same DEF).
     compare_layouts.py --build build/base --digests runs/release_1.0_layouts.sha256
     compare_layouts.py --build BUILD --write FILE --release 1.1 --outline compact
                                                       (records a release's digests)
+    compare_layouts.py --build build/spare --revision --digests runs/release_1.2_layouts.sha256
+
+With --revision the layouts of a metal-only functional ECO join them: the
+revised unit and the top's GDS merged with it. That top keeps the DEF of
+the top after its IR ECO, which the list already holds.
 
 Exit 0 when every digest matches, 1 when one differs or a layout is missing,
 2 when an input can't be read.
@@ -31,6 +36,13 @@ LAYOUTS = [
     "salu/final/salu.gds",
     "salu_eco/final/salu.def",
     "salu_eco/final/salu.gds",
+]
+
+# The revised unit and the top with it (release 1.2, revision SUB_FLOOR).
+REVISION_LAYOUTS = [
+    "salu_unit_func/final/salu_unit.def",
+    "salu_unit_func/final/salu_unit.gds",
+    "salu_func/final/salu.gds",
 ]
 
 BGNLIB = 0x0102
@@ -72,17 +84,19 @@ def main():
     parser.add_argument("--note", default="", help="a line naming the build, written with the digests")
     parser.add_argument("--release", default="1.0", help="the release, for the digests' header")
     parser.add_argument("--outline", default="base", help="its outline, for the digests' header")
+    parser.add_argument("--revision", action="store_true", help="add the functional ECO's layouts")
     args = parser.parse_args()
     if bool(args.digests) == bool(args.write):
         parser.error("give one of --digests and --write")
+    layouts = LAYOUTS + (REVISION_LAYOUTS if args.revision else [])
 
-    missing = [name for name in LAYOUTS if not os.path.isfile(os.path.join(args.build, name))]
+    missing = [name for name in layouts if not os.path.isfile(os.path.join(args.build, name))]
     if missing:
         for name in missing:
             print(f"MISSING  {os.path.join(args.build, name)}")
         return 1
     try:
-        found = {name: digest(os.path.join(args.build, name)) for name in LAYOUTS}
+        found = {name: digest(os.path.join(args.build, name)) for name in layouts}
     except (OSError, ValueError) as error:
         print(f"compare_layouts: cannot read a layout: {error}")
         return 2
@@ -93,9 +107,9 @@ def main():
             out.write("# with the record dates zeroed. Written by scripts/compare_layouts.py --write.\n")
             if args.note:
                 out.write(f"# {args.note}\n")
-            for name in LAYOUTS:
+            for name in layouts:
                 out.write(f"{found[name]}  {name}\n")
-        print(f"wrote {len(LAYOUTS)} digests to {args.write}")
+        print(f"wrote {len(layouts)} digests to {args.write}")
         return 0
 
     try:
@@ -108,16 +122,16 @@ def main():
     except (OSError, ValueError) as error:
         print(f"compare_layouts: cannot read the digests: {error}")
         return 2
-    if sorted(recorded) != sorted(LAYOUTS):
-        print(f"compare_layouts: the digests name {sorted(recorded)}, expected {LAYOUTS}")
+    if sorted(recorded) != sorted(layouts):
+        print(f"compare_layouts: the digests name {sorted(recorded)}, expected {layouts}")
         return 2
 
     differ = 0
-    for name in LAYOUTS:
+    for name in layouts:
         same = found[name] == recorded[name]
         differ += not same
         print(f"{'same   ' if same else 'DIFFERS'}  {name}  {found[name][:16]}")
-    print(f"{len(LAYOUTS) - differ} of {len(LAYOUTS)} layouts equal the recorded ones")
+    print(f"{len(layouts) - differ} of {len(layouts)} layouts equal the recorded ones")
     return 1 if differ else 0
 
 
