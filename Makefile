@@ -6,10 +6,12 @@ THREADS := 4
 
 # The outline: spare (release 1.2, the default: the compact outline with
 # spare cells), compact (release 1.1, OUTLINE=compact) or base (release 1.0,
-# OUTLINE=base). Each outline builds in a folder of its own,
+# OUTLINE=base). OUTLINE=fast is the speed grade (release 1.3): the 1.2
+# base's outline, pins, bump plan and spare cells, with revision SUB_FLOOR's
+# sources, a period of 833 ps and the grade's macro power estimate. Each outline builds in a folder of its own,
 # and the sign-off configurations take it as their variant, so that runs
 # and records keep the two apart.
-OUTLINES := base compact spare
+OUTLINES := base compact spare fast
 OUTLINE  ?= spare
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is one of: $(OUTLINES))
@@ -19,8 +21,10 @@ endif
 GEOMETRY_base    := base
 GEOMETRY_compact := compact
 GEOMETRY_spare   := compact
+GEOMETRY_fast    := compact
 GEOMETRY := $(GEOMETRY_$(OUTLINE))
-SPARES   := $(filter spare,$(OUTLINE))
+SPARES   := $(filter spare fast,$(OUTLINE))
+GRADE    := $(filter fast,$(OUTLINE))
 # The compact unit's other bank arrangement, built apart for comparison at
 # global route: UNIT_BANKS=rotated.
 UNIT_BANKS ?= row
@@ -51,13 +55,27 @@ all: unit top
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR  := $(PLATFORM)/lib/NLDM
 
+# The speed grade synthesizes revision SUB_FLOOR's patched sources, a copy
+# of rtl/ that its own source stage writes, and reads its constraints from
+# constraints/fast, which source the shared ones.
+ifeq ($(GRADE),)
 RTL_FILES ?= $(wildcard rtl/*.v)
 UNIT_SDC  ?= constraints/salu_unit_func.sdc
 TOP_SDC   ?= constraints/salu_func.sdc
+UNIT_SYNTH_SDC ?= $(UNIT_SDC)
+GRADE_SDC :=
+else
+GRADE_SRC := $(BUILD)/src
+RTL_FILES ?= $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(wildcard rtl/*.v))
+UNIT_SDC  ?= constraints/fast/salu_unit_func.sdc
+TOP_SDC   ?= constraints/fast/salu_func.sdc
+UNIT_SYNTH_SDC ?= constraints/fast/salu_unit_synth.sdc
+GRADE_SDC := $(wildcard constraints/fast/*.sdc)
+endif
 
 SDC_salu_unit = $(UNIT_SDC)
 SDC_salu      = $(TOP_SDC)
-SDC_INPUTS   := $(sort $(wildcard constraints/*.sdc) $(UNIT_SDC) $(TOP_SDC))
+SDC_INPUTS   := $(sort $(wildcard constraints/*.sdc) $(GRADE_SDC) $(UNIT_SDC) $(TOP_SDC))
 
 SIGNOFF_UNIT ?= signoff/salu_unit.toml
 SIGNOFF_TOP  ?= signoff/salu.toml
@@ -90,6 +108,13 @@ export FLOW_DONT_USE   := $(DONT_USE)
 FLOW_COMMON := $(sort $(filter-out flow/common/spares.tcl,$(wildcard flow/common/*.tcl)))
 PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(OUTLINE) $(UNIT_BANKS) $(CELL_LIBS) $(DONT_USE)
 
+# The speed grade keeps the 1.2 base's unit outline (167.184 x 36.72 um),
+# whatever its synthesized area.
+ifneq ($(GRADE),)
+export FLOW_UNIT_WIDTH := 167.184
+PNR_VALUES += $(FLOW_UNIT_WIDTH)
+endif
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -114,11 +139,15 @@ endef
 # Macro views
 # ----------------------------------------------------------------------------
 
+# The speed grade's macro power estimate is 1.358 mW; sign-off adds the
+# locked 1.2 mW, so the grade's copy carries the 0.158 mW left as leakage.
+MACRO_LEAKAGE := $(if $(GRADE),--leakage-uw 158)
+
 $(BUILD)/macros/stamp: FORCE
-	$(call stamp,$(MACRO_LIB_SOURCE) $(ZERO_POWER),)
+	$(call stamp,$(MACRO_LIB_SOURCE) $(ZERO_POWER),$(MACRO_LEAKAGE))
 
 $(MACRO_LIB): $(BUILD)/macros/stamp
-	$(PYTHON) $(ZERO_POWER) $(@D) --source $(MACRO_LIB_SOURCE)
+	$(PYTHON) $(ZERO_POWER) $(@D) --source $(MACRO_LIB_SOURCE) $(MACRO_LEAKAGE)
 
 # ----------------------------------------------------------------------------
 # Unit partition
@@ -132,7 +161,7 @@ unit-clock: $(U)/5_clock.def
 
 unit-route: $(U)/final/salu_unit.def $(U)/final/salu_unit.gds $(U)/views/salu_unit.lef $(U)/final/salu_unit.png
 
-$(U)/stamp/synth: $(MACRO_LIB) FORCE
+$(U)/stamp/synth: $(MACRO_LIB) $(if $(GRADE),$(GRADE_SRC)/stamp) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
 
 $(U)/1_synth.v: $(U)/stamp/synth
@@ -140,7 +169,7 @@ $(U)/1_synth.v: $(U)/stamp/synth
 	@echo "== salu_unit synth"
 	@start=$$(date +%s); \
 	SYNTH_TOP=salu_unit SYNTH_OUT_DIR=$(U)/synth SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX= \
-	SYNTH_SDC=$(UNIT_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=$(UNIT_SYNTH_SDC) SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH) > $(U)/logs/synth.log 2>&1 || { tail -30 $(U)/logs/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(U)/logs/times.txt
 	cp $(U)/synth/salu_unit.v $@
@@ -223,6 +252,7 @@ $(U)/final/salu_unit.png: $(U)/final/salu_unit.def
 UNIT_VIEW_SPEF_base    :=
 UNIT_VIEW_SPEF_compact := $(RUNS)/salu_unit-$(OUTLINE)/parasitics/SS.spef
 UNIT_VIEW_SPEF_spare   := $(UNIT_VIEW_SPEF_compact)
+UNIT_VIEW_SPEF_fast    := $(UNIT_VIEW_SPEF_compact)
 UNIT_VIEW_SPEF         := $(UNIT_VIEW_SPEF_$(OUTLINE))
 
 .PHONY: unit-final unit-views
@@ -297,7 +327,7 @@ BUMPS := signoff/salu_bumps_$(OUTLINE).toml
 bumps: $(T)/bumps.toml
 	cp $(T)/bumps.toml $(BUMPS)
 
-$(T)/stamp/synth: $(MACRO_LIB) FORCE
+$(T)/stamp/synth: $(MACRO_LIB) $(if $(GRADE),$(GRADE_SRC)/stamp) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(MACRO_LIB) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) $(CELL_LIBS) $(DONT_USE))
 
 $(T)/1_synth.v: $(T)/stamp/synth
@@ -689,6 +719,34 @@ targets-func:
 	    --json $(CHECKS)/targets_func.json
 
 # ----------------------------------------------------------------------------
+# The speed grade's first measurement: release 1.2 at the grade's period
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-measure
+
+# Release 1.2's final unit (after revision SUB_FLOOR) alone and its final top
+# (after the IR ECO) flat with eight such units, timed with their own
+# constraints at GRADE_PERIOD ps, func and bist, setup at SS and hold at FF:
+# every endpoint below GRADE_MARGIN ns sorted into the budget document's
+# classes. The extractions come from sign-off runs of their own:
+# signoff run signoff/salu_unit_func_eco.toml --only parasitics --out MEASURE/unit_func
+# signoff run signoff/salu_ir_eco.toml -D variant=spare --only parasitics --out MEASURE/top_eco
+GRADE_PERIOD  ?= 833
+GRADE_MARGIN  ?= 0.030
+MEASURE       ?= build/measure
+PATH_CLASSES   = $(PYTHON) scripts/path_classes.py --sta $(STA) --threads $(THREADS) --jobs 2 \
+	--macro-lib build/spare/macros/fakeregfile_128x64.lib --slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
+	--period $(GRADE_PERIOD) --margin $(GRADE_MARGIN)
+
+grade-measure:
+	$(PATH_CLASSES) --top salu_unit --netlists build/spare/salu_unit_func/final/salu_unit.v \
+	    --top-parasitics $(MEASURE)/unit_func/parasitics \
+	    --work $(MEASURE)/unit --json $(MEASURE)/unit_classes.json --report $(MEASURE)/unit_classes.txt
+	$(PATH_CLASSES) --top salu --netlists build/spare/salu_unit_func/final/salu_unit.v build/spare/salu_eco/final/salu.v \
+	    --top-parasitics $(MEASURE)/top_eco/parasitics --unit-parasitics $(MEASURE)/unit_func/parasitics \
+	    --work $(MEASURE)/flat --json $(MEASURE)/flat_classes.json --report $(MEASURE)/flat_classes.txt
+
+# ----------------------------------------------------------------------------
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
 
@@ -986,6 +1044,32 @@ func-sources:
 	done
 	rm -rf $(FUNC_SRC)
 	mv $(FUNC_SRC).new $(FUNC_SRC)
+
+# ----------------------------------------------------------------------------
+# The speed grade's sources (OUTLINE=fast)
+# ----------------------------------------------------------------------------
+
+# The grade has base layers of its own, so revision SUB_FLOOR is synthesized
+# in: rtl/ and tb/ with the revision's patches (and the grade's own, if any)
+# applied to a copy in the grade's build folder. rtl/ and tb/ stay unchanged.
+GRADE_PATCHES := $(FUNC_PATCHES)
+
+ifneq ($(GRADE),)
+$(GRADE_SRC)/inputs: FORCE
+	$(call stamp,$(wildcard rtl/* tb/*) $(GRADE_PATCHES),$(GRADE_PATCHES))
+
+$(GRADE_SRC)/stamp: $(GRADE_SRC)/inputs
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/new
+	mkdir -p $(GRADE_SRC)/new
+	cp -r rtl tb $(GRADE_SRC)/new/
+	for patch in $(GRADE_PATCHES); do \
+	    patch -p0 -d $(GRADE_SRC)/new --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	mv $(GRADE_SRC)/new/rtl $(GRADE_SRC)/new/tb $(GRADE_SRC)/ && rmdir $(GRADE_SRC)/new
+	touch $@
+
+$(RTL_FILES): $(GRADE_SRC)/stamp ;
+endif
 
 # ----------------------------------------------------------------------------
 # Revision SUB_FLOOR (release 1.2): synthesis of the patched sources

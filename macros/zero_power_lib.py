@@ -7,6 +7,10 @@
 Every value table inside an internal_power group is set to zero, and so are
 cell_leakage_power and every leakage_power value, so that the macro's power
 is the fixed figure that sign-off adds for it.
+
+With --leakage-uw, cell_leakage_power carries that figure instead: the speed
+grade's macro power estimate above the fixed figure that sign-off adds
+(1.358 - 1.2 = 0.158 mW, the requirements' energy per access at 1.20 GHz).
 """
 
 import argparse
@@ -66,8 +70,8 @@ def convert(text):
     return result, groups, leakage
 
 
-def check(text):
-    """Return the power values that are still non-zero."""
+def check(text, leakage_uw=0.0):
+    """Return the power values that are still non-zero, but for the leakage asked for."""
     left = []
     position = 0
     for match in re.finditer(r"\binternal_power\s*\(\s*\)", text):
@@ -78,8 +82,8 @@ def check(text):
         for table in re.findall(r"values\s*\(([^()]*)\)", group):
             numbers = re.findall(r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?", table)
             left.extend(number for number in numbers if float(number) != 0.0)
-    for value in re.findall(r"cell_leakage_power\s*:\s*([^;]+);", text):
-        if float(value) != 0.0:
+    for value in re.findall(r"(?<![\w])cell_leakage_power\s*:\s*([^;]+);", text):
+        if float(value) != leakage_uw:
             left.append(value.strip())
     return left
 
@@ -88,6 +92,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output_dir", help="folder that receives %s.lib" % MACRO)
     parser.add_argument("--source", default=default_source(), help="the kit's Liberty")
+    parser.add_argument("--leakage-uw", type=float, default=0.0,
+                        help="cell_leakage_power to write, in the library's 1uW unit")
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
@@ -97,7 +103,11 @@ def main():
     if groups == 0 or leakage == 0:
         sys.exit("error: %s has %d internal_power groups and %d cell_leakage_power lines"
                  % (arguments.source, groups, leakage))
-    remaining = check(result)
+    if arguments.leakage_uw:
+        if not re.search(r'leakage_power_unit\s*:\s*"1uW"\s*;', result):
+            sys.exit("error: %s has no leakage_power_unit of 1uW" % arguments.source)
+        result = re.sub(r"(?<![\w])(cell_leakage_power\s*:\s*)0;", r"\g<1>%g;" % arguments.leakage_uw, result)
+    remaining = check(result, arguments.leakage_uw)
     if remaining:
         sys.exit("error: non-zero power values remain: %s" % ", ".join(remaining[:5]))
 
@@ -105,7 +115,7 @@ def main():
     target = os.path.join(arguments.output_dir, MACRO + ".lib")
     with open(target, "w") as handle:
         handle.write(result)
-    print("%s: %d internal_power groups and leakage set to zero" % (target, groups))
+    print("%s: %d internal_power groups set to zero, leakage %g uW" % (target, groups, arguments.leakage_uw))
 
 
 if __name__ == "__main__":

@@ -108,6 +108,15 @@ set pairs        [expr {[llength $macros] / 2}]
 set row_width    [expr {$pairs * (2 * $macro_width + $channel) + $keepout}]
 set west_min     $channel
 set unit_width   [expr {max($area_width, [snap_up [expr {$row_width + $west_min}] $width_grid])}]
+# A derivative that keeps an earlier release's outline names its width.
+if {[info exists ::env(FLOW_UNIT_WIDTH)] && $::env(FLOW_UNIT_WIDTH) ne ""} {
+    if {$::env(FLOW_UNIT_WIDTH) < [snap_up [expr {$row_width + $west_min}] $width_grid]} {
+        error "unit width $::env(FLOW_UNIT_WIDTH) um under the macro row's"
+    }
+    puts [format "unit: width fixed at %s um (%.3f um at the target utilization)" \
+        $::env(FLOW_UNIT_WIDTH) $unit_width]
+    set unit_width $::env(FLOW_UNIT_WIDTH)
+}
 set spine        [expr {$top_width - 2 * $die_margin - $unit_width}]
 
 puts [format "unit: cells %.1f um2 (scan), macros %.1f um2, area at %.0f%% %.1f um2" \
