@@ -491,10 +491,12 @@ FUNC_SRC := build/func/src
 ECO_SCRIPT_base    := eco/ir_eco.tcl
 ECO_SCRIPT_compact := eco/ir_eco_compact.tcl
 ECO_SCRIPT_spare   := eco/ir_eco_compact.tcl
+ECO_SCRIPT_fast    := eco/ir_eco_compact.tcl
 ECO_SCRIPT  := $(ECO_SCRIPT_$(OUTLINE))
 ECO_LIBRARY_base    := eco/straps.tcl
 ECO_LIBRARY_compact := eco/compact_straps.tcl eco/eco_checks.tcl
 ECO_LIBRARY_spare   := $(ECO_LIBRARY_compact)
+ECO_LIBRARY_fast    := $(ECO_LIBRARY_compact)
 ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_LIBRARY_$(OUTLINE))
 
 # The compact ECO reads the drop report of the top's own sign-off run before
@@ -506,6 +508,8 @@ ECO_INPUTS_compact = $(ECO_DROP)/VDD.voltage.csv $(ECO_DROP)/VSS.voltage.csv $(B
 ECO_SETTINGS_compact = FLOW_ECO_DROP=$(ECO_DROP) FLOW_ECO_SOURCES=$(BUMPS) FLOW_ECO_TARGET=0.25
 ECO_INPUTS_spare     = $(ECO_INPUTS_compact)
 ECO_SETTINGS_spare   = $(ECO_SETTINGS_compact)
+ECO_INPUTS_fast      = $(ECO_INPUTS_compact)
+ECO_SETTINGS_fast    = $(ECO_SETTINGS_compact)
 ECO_INPUTS   = $(ECO_INPUTS_$(OUTLINE))
 ECO_SETTINGS = $(ECO_SETTINGS_$(OUTLINE))
 
@@ -744,7 +748,13 @@ grade-measure:
 	    --work $(MEASURE)/unit --json $(MEASURE)/unit_classes.json --report $(MEASURE)/unit_classes.txt
 	$(PATH_CLASSES) --top salu --netlists build/spare/salu_unit_func/final/salu_unit.v build/spare/salu_eco/final/salu.v \
 	    --top-parasitics $(MEASURE)/top_eco/parasitics --unit-parasitics $(MEASURE)/unit_func/parasitics \
-	    --work $(MEASURE)/flat --json $(MEASURE)/flat_classes.json --report $(MEASURE)/flat_classes.txt
+	    --through 'g_unit*/hz_match*' --work $(MEASURE)/flat --json $(MEASURE)/flat_classes.json --report $(MEASURE)/flat_classes.txt
+	$(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 2 \
+	    --macro-lib build/spare/macros/fakeregfile_128x64.lib --slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
+	    --unit-netlist build/spare/salu_unit_func/final/salu_unit.v --unit-parasitics $(MEASURE)/unit_func/parasitics \
+	    --top-netlist build/spare/salu_eco/final/salu.v --top-parasitics $(MEASURE)/top_eco/parasitics \
+	    --constraints $(MEASURE)/flat/constraints --work $(MEASURE)/flat_timing \
+	    --json $(MEASURE)/flat_timing.json --report $(MEASURE)/flat_timing.txt || test $$? -eq 1
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
@@ -1052,7 +1062,10 @@ func-sources:
 # The grade has base layers of its own, so revision SUB_FLOOR is synthesized
 # in: rtl/ and tb/ with the revision's patches (and the grade's own, if any)
 # applied to a copy in the grade's build folder. rtl/ and tb/ stay unchanged.
-GRADE_PATCHES := $(FUNC_PATCHES)
+# The grade's bench patch holds the core_reset test's reset for the same time
+# at 833 ps as at 943 ps: held for 320 cycles, it ended at 833 ps before the
+# test's second ring frame was answered (run fu-1).
+GRADE_PATCHES := $(FUNC_PATCHES) eco/fast_bench.patch
 
 ifneq ($(GRADE),)
 $(GRADE_SRC)/inputs: FORCE

@@ -127,3 +127,139 @@ hold false path, reset pins    top     removal has no edge relation at assertion
 case analysis, test controls   both    static in each mode, as the tester drives them
 case analysis, BIST register   both    bist only, times the March paths into the banks
 =============================  ======  ==============================================
+
+5 Speed grade (release 1.3)
+===========================
+
+The speed grade runs ``core_clk`` at 833 ps (1.20 GHz) at SS, 0.63 V,
+100 C with OCV, and holds at FF. Uncertainty, derates, drivers, loads, the
+ring clock, the shift mode and the top's port budgets (section 3, in ps)
+are release 1.2's. Its constraints are ``constraints/fast``, which source
+the shared files and replace only what this section derives; the shared
+files, and so releases 1.0 to 1.2, are unchanged.
+
+5.1 Release 1.2 at 833 ps
+-------------------------
+
+Release 1.2's final unit (after revision SUB_FLOOR) alone and its final
+top (after the IR ECO) flat with eight such units were timed by
+``make grade-measure`` with their own constraints at 833 ps, setup at SS
+and hold at FF, func and bist (run m13, the measurement in
+``runs/grade_measure.rst``). Every endpoint within 30 ps of failing was
+sorted into classes:
+
+==================  ==========  ==============  =================================================
+Class               Failing     Worst slack     Worst path's makeup (SS)
+==================  ==========  ==============  =================================================
+stage 1             41 / unit   -54.9 ps        ``stage5_opb`` to ``simple_q``: 18 logic cells
+                                                588 ps, 3 repeaters 130 ps, wire 8 ps; launch
+                                                clock 25 ps after capture
+16x16 multiply      22 / unit   -46.4 ps        ``stage5_opb`` to ``product_high_q``: 19 cells
+                                                609 ps, 5 repeaters 109 ps
+result select       40 / unit   -38.2 ps        ``product_high_q`` to ``result_data``: 25 cells
+                                                726 ps, no repeater
+header to decision  2 (top)     -10.6 ps        ``g_header_stage`` to ``hazard_qualify``: 21
+                                                cells 602 ps, 3 repeaters 78 ps
+deferred table      0           +18.3 ps        ``expire_q`` to ``age_errors_q``
+decision            0           +21.8 ps        a unit's BIST busy flag to a table entry's valid
+hz_match            0           +121.8 ps       unit's part 98.7 ps, top's part 504.6 ps
+==================  ==========  ==============  =================================================
+
+No crossbar, BIST March, bank-read, fail-register or crossing path came
+within 30 ps of failing. Hold was met everywhere at FF (worst +6.4 ps, a
+scan link into a spare flop). Clock skew stayed 66.1 ps at SS and 42.0 ps
+at FF. The classes that fail are all inside the unit and logic-bound: their
+paths have little wire, and most of their cells were SLVT already (12 of
+21 cells on stage 1's worst path, 19 of 24 on the multiply's, 19 of 25 on
+the result select's), so threshold voltage alone could not close them. They
+were synthesized for 943 ps; the grade synthesizes them for its own period
+(5.3). The bank read ends at
+``stage5_old`` with room to spare, and the banks stay on the tree (see 5.5).
+
+5.2 Unit port budgets at 833 ps
+-------------------------------
+
+The shares of the core clock's ports are split again from the flat paths.
+``hz_match`` is the binding one: its unit part is 98.7 ps from clock pin to
+port in release 1.2's flat timing. No split gives the top more than about
+700 ps of the 833. The top's part of the decision path is 504.6 ps of data
+delay, plus 72 ps by which the units' launching registers are clocked later
+than the decision's capturing ones, 577 ps in all. So the top needs none of
+the 55 ps that release 1.2's budget of 754 ps would have asked of it, and
+the share below leaves it 106 ps above that need.
+
+=====================  =====  ======  =======  ======  ==========
+Port                   Dir    Share   Outside  Inside  Unit delay
+=====================  =====  ======  =======  ======  ==========
+``xb_*``, ``cm_*``,    in     45%     375 ps   428 ps  27 ps
+``ctl_idle``
+``hz_index``           out    78%     650 ps   153 ps  128 ps
+``hz_match``           out    82%     683 ps   120 ps  99 ps
+``res_*``              out    40%     333 ps   470 ps  201 ps
+``ctl_bist_busy``      out    65%     541 ps   262 ps  117 ps
+``core_rst_n``         in     70%     583 ps   220 ps  1 ps
+=====================  =====  ======  =======  ======  ==========
+
+The unit delays are release 1.2's (section 2). The inputs keep about the
+absolute budget that they had at 943 ps (377 ps), since the top's crossbar
+registers do not get faster with the clock. Ring and scan ports keep 40%
+of their own clock's period. The sign-off configuration
+``salu_unit-fast`` holds the same shares.
+
+5.3 Synthesis target
+--------------------
+
+Synthesis times the unit without wires or a tree. The grade's synthesis
+raises the setup uncertainty of ``core_clk`` by 100 ps
+(``constraints/fast/salu_unit_synth.sdc``); layout and sign-off read the
+func constraints. The margin covers the wire, repeaters and clock arrival
+that layout adds to the stage 1 and multiply paths (5.1: up to 130 ps of
+repeaters and 25 ps of clock arrival on the worst path).
+
+5.4 Crossings and resets
+------------------------
+
+The bound of every path between ``ring_clk`` and ``core_clk`` ignores
+clock latency, so it must leave room in the capturing period for the
+capturing register's setup, the uncertainty and the difference in arrival
+between the two trees. In release 1.2's flat timing at SS (run m13),
+``ring_clk`` reaches its registers at 230 to 251 ps and ``core_clk`` its
+registers at 302 to 368 ps. Into ``core_clk`` (period 833 ps) the ring
+tree arrives earlier than the core tree, even with the 5% derates (at most
+263.5 ps late against at least 287.2 ps early), so no latency is added:
+the bound B must satisfy B + 30 ps uncertainty + 25 ps setup <= 833 ps, or
+B <= 778 ps. Into ``ring_clk`` (period 4000 ps) the core tree arrives up to
+368 x 1.05 - 230 x 0.95 = 168 ps later: B + 168 + 30 + 25 <= 4000 ps.
+The grade takes B = 700 ps both ways (``constraints/fast/salu_crossings.sdc``),
+which leaves 78 ps into ``core_clk``. The handshake's argument is release
+1.2's: data and request leave together, the request passes two
+synchronizer stages, and the data is read one core cycle after the
+request is seen at the earliest, so a bound below one period suffices.
+
+The reset pins are bounded at 700 ps as well
+(``constraints/fast/salu_resets.sdc``, which takes the place of the shared
+file's 900 ps on the same pins). The locked limit (0.9 ns) is the longest
+allowed.
+
+5.5 Clocks, threshold voltage and area
+--------------------------------------
+
+The port registers' clock window is 41.7 ps (5% of 833 ps). The banks stay
+on the register tree as in release 1.2: an earlier bank clock would widen
+the skew, a later one would take hold from the bank inputs, so the grade
+is judged by flat timing's skew (at most 100 ps at each corner) and the
+bank inputs' hold at FF.
+
+SLVT is meant only for cells of paths below the setup margin at 833 ps.
+In the flow, synthesis maps from both threshold voltages by its own
+estimate, and the layout's timing repair changes cells on paths that miss
+its margin of 10 ps; flops are barred from SLVT in synthesis and layout,
+and the clock trees are built from LVT buffers only. The share is counted
+per level on every trial (``scripts/count_cells.py``, spares included)
+against a budget of 25%. A check that every SLVT logic cell lies on a path
+below the margin is not built yet, and no cell is held to LVT for hold
+alone: both are open.
+
+The unit's outline is fixed (6,139.0 um2), so the 55% ceiling leaves about
+69 um2 of cell area after layout and 57 um2 at synthesis above release
+1.2. Each lever's cost is recorded in ``runs/grade_closure.rst``.

@@ -110,6 +110,8 @@ def run_session(options, mode, corner, side, libraries, constraints):
                        CLASS_NETLISTS=" ".join(need(path) for path in options.netlists),
                        CLASS_SPEFS=" ".join(spefs), CLASS_ROOT=os.getcwd(),
                        CLASS_HOLD_BIST="1" if options.top != "salu_unit" else "0",
+                       CLASS_THROUGH=options.through or "",
+                       CLASS_THROUGH_REPORT=os.path.abspath(os.path.join(folder, "through.rpt")),
                        CLASS_RESULT=os.path.abspath(result))
     command = [options.sta, "-threads", str(options.threads), "-no_init", "-no_splash", "-exit",
                os.path.abspath(options.session)]
@@ -207,6 +209,7 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0, help="slack margin in ns")
     parser.add_argument("--limit", type=int, default=200000, help="endpoints a session lists at most")
     parser.add_argument("--modes", nargs="+", default=["func", "bist"])
+    parser.add_argument("--through", help="pins whose worst path each session also reports in full")
     parser.add_argument("--session", default="scripts/path_classes.tcl")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=4)

@@ -68,6 +68,14 @@ read_parasitics
 set_cmd_units -time ns
 set delay [expr {$side eq "setup" ? "max" : "min"}]
 
+# The worst path through the pins of CLASS_THROUGH, if given, in full.
+if {[info exists ::env(CLASS_THROUGH)] && $::env(CLASS_THROUGH) ne ""} {
+    set through [get_pins -quiet $::env(CLASS_THROUGH)]
+    if {[llength $through] == 0} { error "CLASS: no pin matches $::env(CLASS_THROUGH)" }
+    report_checks -path_delay $delay -through $through -format full_clock_expanded -digits 4 \
+        > [need CLASS_THROUGH_REPORT]
+}
+
 emit worst [sta::format_time [sta::worst_slack_cmd $delay] 6]
 emit tns   [sta::format_time [sta::total_negative_slack_cmd $delay] 6]
 

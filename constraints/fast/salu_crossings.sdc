@@ -3,7 +3,7 @@
 # ============================================================================
 
 # As release 1.2's bounds, derived again for the grade's 833 ps period (the
-# timing budgets document, section 6): every path between the two
+# timing budgets document, section 5): every path between the two
 # asynchronous clocks ends at a synchronizer or carries data held still by
 # the synchronized handshake, so its delay is bounded instead of timed
 # against an edge. The bound ignores clock latency, so it leaves room below

@@ -4,7 +4,7 @@
 
 # Drivers, loads and the ring and scan budgets are release 1.2's. The shares
 # of the core clock's ports are split again at 833 ps from the flat paths
-# (the timing budgets document, section 6); each share below replaces the
+# (the timing budgets document, section 5); each share below replaces the
 # shared file's for the same ports.
 source $salu_sdc_dir/salu_unit_ports.sdc
 

@@ -4,7 +4,7 @@
 
 # Synthesis times the unit without wires or a clock tree. At 833 ps it met
 # its own estimate with a ripple compare in stage 1 that missed by 57 ps
-# after routing (the timing budgets document, section 6), so the grade's
+# after routing (the timing budgets document, section 5), so the grade's
 # synthesis keeps a margin for what layout adds: the setup uncertainty of
 # core_clk is raised by salu_synth_margin ps here only. Layout and sign-off
 # read salu_unit_func.sdc.
