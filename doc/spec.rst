@@ -504,3 +504,117 @@ these cases:
 Every earlier run stays and must pass on the patched sources. Mutants of
 the new logic must each be caught. The directed run and the ``saturate``
 and ``rewrite`` runs are also run on the final netlists of both levels.
+
+11 Speed grade (release 1.3)
+============================
+
+11.1 Targets
+------------
+
+The speed grade is release 1.2's function, with revision SUB_FLOOR
+synthesized in, for chips whose pipes run faster. Its core clock runs at
+1.20 GHz (833 ps) at SS, 0.63 V, 100 C with OCV, and holds at FF. Every
+other target is the requirements' in the same absolute terms:
+
+- uncertainty of 30 ps for setup and 8 ps for hold
+- header input delay 380 ps, results output 420 ps, decision output 470 ps
+- ring 1.8 ns each way, ring clock 250 MHz, scan shift 100 MHz
+- modes func, shift and bist
+- unit utilization 54% within 1%, channels at most 12 um
+- layers: units M1 to M6, top M7, M8 and M9 for power
+- SLVT at most 35% of cells
+- skew within 100 ps
+- static drop at most 3% per rail at 1.25 times power-virus power (top
+  1.8%, unit 0.6%)
+- latency at most 6 cycles each way
+- one header and eight updates a cycle
+
+Names of levels, clocks, modes and port prefixes are unchanged. The locked
+limits stay as they are: their period (0.943 ns) and crossing bound
+(0.9 ns) are the longest allowed. The grade's period is a goal of its own
+configurations, ``salu_unit-fast``, ``salu-fast`` and ``salu-eco-fast``
+(``signoff/salu_fast_goals.toml``):
+
+- ``core_clk`` period at most 0.833 ns
+- setup met in func and bist at SS
+- ``equiv`` against the synthesis of the patched sources
+- ``rtl`` and the bench against the patched copy
+
+11.2 What is built
+------------------
+
+``make OUTLINE=fast`` builds the grade in ``build/fast``:
+
+- Sources: ``rtl/`` and ``tb/`` with revision SUB_FLOOR's two patches and
+  the grade's bench patch (``eco/fast_bench.patch``, 11.6), applied to a
+  copy in ``build/fast/src``. ``rtl/`` and ``tb/`` are unchanged, and no
+  RTL change was needed for the grade.
+- Layout: the 1.2 base's outline (unit 167.184 x 36.72 um, top 241.92 x
+  362.88 um), pins, pin order, bump plan and spare-cell plan.
+- Constraints: ``constraints/fast``, derived in *Labuan-SALU timing
+  budgets*, section 5. They set the period, split the unit's port budgets
+  again, set a synthesis target, and bound the crossings and resets at
+  700 ps.
+- Macro power: the grade's run-time copy of the register file's Liberty
+  (11.5).
+
+Releases 1.0, 1.1 and 1.2 build as before with ``OUTLINE=base``,
+``compact`` and ``spare``. Their constraints, configurations and
+design descriptions are unchanged.
+
+11.3 Area budget
+----------------
+
+The unit's outline is fixed (6,139.0 um2). Release 1.2 sits at 53.88%
+utilization, so the 55% ceiling leaves about 69 um2 of cell area after
+layout and about 57 um2 at synthesis. Each lever's cost against that
+budget is recorded in ``runs/grade_closure.rst``.
+
+11.4 Threshold voltage and clocks
+---------------------------------
+
+- SLVT at most 25% of cells per level, spares included, counted on every
+  trial. Flops are barred from SLVT, and the clock trees use LVT buffers
+  only. SLVT is meant for cells of paths below the setup margin; how far
+  the flow holds to that is in the timing budgets document, section 5.5.
+- The banks stay on the register tree. Flat timing's skew stays within
+  100 ps at each corner, and the bank inputs keep positive hold at FF.
+- The port registers' clock window is 41.7 ps (5% of the period).
+
+11.5 Power estimate
+-------------------
+
+The macros have no characterized power. The requirements' 1.2 mW per macro
+with both ports active is energy per access at 1.06 GHz, so the grade takes
+1.2 x 1.20 / 1.06 = 1.358 mW per macro, an estimate. Sign-off adds the
+locked 1.2 mW to each macro's Liberty power, so the grade's run-time copy
+of the macro's Liberty (``macros/zero_power_lib.py --leakage-uw 158``)
+carries the difference, 0.158 mW, as leakage. Every power and drop figure
+of the grade includes it: 64 macros at 1.358 mW, eight in each unit. The
+workload runs at 833 ps (``+period_ns=0.833`` on every bench run of the
+grade's design descriptions).
+
+The top's supply grid is re-planned from the grade's own current, with the
+bump grid and bump plan unchanged. The top before its IR ECO must be within
+its 1.8% share, and the unit within 0.6%. The compact IR ECO script runs on
+the grade's own drop report, with targets set from that report before it
+runs (11.7).
+
+11.6 Tests
+----------
+
+The locked bench and revision SUB_FLOOR's bench patch run unchanged at
+833 ps, but for one run. The ``core_reset`` run holds the core in reset
+for 320 core cycles while two ring frames are answered, and expects both
+answers to come in reset. At 833 ps those 320 cycles end before the second
+frame is answered, so run fu-1 failed it ("unit ring frame during a core
+reset: status 10"): the test's timing, not the design's response. The
+grade's bench patch holds the reset as long as at 943 ps (320 cycles of
+0.943 ns, 363 cycles at 0.833 ns). At 943 ps it gives the same 320 cycles.
+With it, run fu-2 passed every run.
+
+11.7 IR ECO targets
+-------------------
+
+Set from the grade's top before its IR ECO (run ``salu-fast``), as in
+sections 9.2 and 10.4. Not yet set.
