@@ -48,10 +48,17 @@ signoff_step top-func-function run signoff/salu_func_eco.toml --only lock,design
     --out build/ci/signoff_top_func
 step sub-floor-mutants bash tests/mutants/sub_floor/run.sh
 
+# The speed grade (release 1.3): its patched copy's bench, coverage and
+# mutants at 833 ps
+step fast-sources make OUTLINE=fast build/fast/src/stamp
+signoff_step unit-fast-function run signoff/salu_unit_fast.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_unit_fast
+
 # The unit of each outline through placement, its checks and equivalence
 step unit-flow-base    make ci-flow OUTLINE=base
 step unit-flow-compact make ci-flow OUTLINE=compact
 step unit-flow-spare   make ci-flow OUTLINE=spare
+step unit-flow-fast    make ci-flow OUTLINE=fast
 
 # Constraints and taps before routing
 signoff_step unit-early-base run signoff/salu_unit.toml -D variant=base \
@@ -60,6 +67,8 @@ signoff_step unit-early-compact run signoff/salu_unit.toml -D variant=compact \
     --early build/compact/salu_unit/4_place.def --out build/ci/early_unit_compact
 signoff_step unit-early-spare run signoff/salu_unit.toml -D variant=spare \
     --early build/spare/salu_unit/4_place.def --out build/ci/early_unit_spare
+signoff_step unit-early-fast run signoff/salu_unit_fast.toml \
+    --early build/fast/salu_unit/4_place.def --out build/ci/early_unit_fast
 step top-synth make build/compact/salu/1_synth.v OUTLINE=compact
 signoff_step top-early run signoff/salu.toml -D variant=compact --early build/compact/salu/1_synth.v --out build/ci/early_top
 
