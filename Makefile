@@ -557,12 +557,17 @@ ECO_HOT_SPOTS_compact := VDD:68.688:96.240:235.872:222.432 VDD:0.000:185.712:68.
 ECO_HOT_SPOTS_spare := VDD:68.688:96.240:235.872:222.432 VDD:0.000:183.000:68.688:222.432 \
                        VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
                        VSS:68.688:6.768:235.872:43.488
+# The speed grade's, from its own run before the ECO (ft-2), section 11.7:
+# the same regions are the hottest there (units 3 to 5 and the spine beside
+# them on VDD; the spine's west band and units 0 and 7 on VSS).
+ECO_HOT_SPOTS_fast := $(ECO_HOT_SPOTS_spare)
 ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
 # Nets whose hot-spot rule stands open, with the reason (README, and the
 # compact ECO's record, section 5).
 ECO_OPEN_base    :=
 ECO_OPEN_compact := VDD VSS
 ECO_OPEN_spare   := VDD VSS
+ECO_OPEN_fast    := VDD VSS
 ECO_OPEN := $(ECO_OPEN_$(OUTLINE))
 ECO_OPEN_REASON  := the five-column bump plan leaves this net's worst place at its farthest point from its columns
 

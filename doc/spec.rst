@@ -616,5 +616,22 @@ With it, run fu-2 passed every run.
 11.7 IR ECO targets
 -------------------
 
-Set from the grade's top before its IR ECO (run ``salu-fast``), as in
-sections 9.2 and 10.4. Not yet set.
+Set from the grade's top before its IR ECO (run ft-2, ``salu-fast``),
+as in sections 9.2 and 10.4, before the ECO ran. The top before its ECO
+dropped VDD 11.94 mV (1.706%) at unit 3's node and VSS 12.26 mV (1.751%) at
+a clock leaf buffer on the spine's west edge beside unit 4. Both are within
+the top's 1.8% share (12.6 mV), so the grid of the 1.2 base stands for the
+grade. Each target removes a quarter of its net's worst drop. The hottest
+regions are the 1.2 base's (``make ir-map`` of ft-2).
+
+=====  ==============  ==============  =================================================
+Net    Worst before    Target          Hot spots (regions above the target)
+=====  ==============  ==============  =================================================
+VDD    11.94 mV        8.95 mV         units 3, 4 and 5 and the spine beside them;
+                                       the spine's west band
+VSS    12.26 mV        9.19 mV         the spine's west band beside units 3 and 4;
+                                       units 0 and 7
+=====  ==============  ==============  =================================================
+
+The configuration ``salu-eco-fast`` holds the worse net's bound as its goal
+(8.95 mV).

@@ -1,0 +1,149 @@
+# ==============================================================================
+# salu_ir_eco_fast.toml  --  sign-off of the grade's top after its IR ECO
+# ==============================================================================
+
+include = ["signoff/salu.limits.toml", "signoff/salu_bumps_fast.toml",
+           "signoff/salu_outline_spare.toml", "signoff/salu_fast_goals.toml",
+           "signoff/salu_ir_eco_fast_targets.toml"]
+name    = "salu-eco-fast"
+design  = "designs/salu_fast.json"
+
+# The compact IR ECO on the speed grade's routed top (make OUTLINE=fast eco).
+[vars]
+variant    = "fast"
+unit_views = "build/$variant/salu_unit/views"
+unit_run   = "build/signoff/salu_unit-$variant"
+
+[files]
+synth = "build/$variant/salu/synth/salu.v"
+def   = "build/$variant/salu_eco/final/salu.def"
+gds   = "build/$variant/salu_eco/final/salu.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen design
+# ------------------------------------------------------------------------------
+# The ECO adds supply straps on M8 and M9 with their V7 and V8 arrays, onto
+# supply straps that exist. No cell is moved, added or removed, and no signal
+# net is routed again. M7 stays out of the frozen layers only because each
+# new V7 array draws its landing inside an M7 strap.
+[frozen]
+start  = "build/$variant/salu/final/salu.def"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V0", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "IR ECO on the routed top: supply straps and vias on M7 to M9 only"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fast/salu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fast/salu_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/fast/salu_bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Directed runs
+# ------------------------------------------------------------------------------
+# The error counters' saturation takes 316,000 cycles, more than the twelve
+# main runs together, so it and the instruction-word rewrite run as a second
+# bench of the same testbench. Mutants and coverage count them, and every run
+# must pass there with no mutant in.
+[[extra_bench]]
+top      = "salu_tb"
+files    = ["build/fast/src/tb/salu_ref_model.sv", "build/fast/src/tb/salu_tb.sv"]
+plusargs = ["+test=saturate +period_ns=0.833", "+test=rewrite +seed=8 +period_ns=0.833", "+test=sub_floor +seed=9 +period_ns=0.833"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Scan ports keep the shift mode's share of the period in function too, where
+# the chains' last flops still drive scan_out.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "bist"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The unit partition, hardened once and placed eight times. Its views are
+# written one corner a session. An early run can take views of a placed unit
+# with -D unit_views=FOLDER.
+[[macro]]
+name = "salu_unit"
+lef  = "$unit_views/salu_unit.lef"
+gds  = "$unit_views/salu_unit.gds"
+lib  = { slow = "$unit_views/salu_unit_slow.lib", typical = "$unit_views/salu_unit_typical.lib", fast = "$unit_views/salu_unit_fast.lib" }
+# The unit's own whole run, which must say PASS on this GDS and RTL, and
+# whose power each copy counts with.
+report = "$unit_run/report.json"
+
+# The units' register files, with the zero-power copy of the kit's Liberty.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = "build/$variant/macros/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+# The shift mode only shifts the chains and is not searched, so it needs no
+# entry of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func", "bist"]
+reason = "reset pins, asynchronous at the pins, each into its two-stage salu_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "ring_reset_n"]
+reason = "ring-side request of the handshake and the ring reset, each through salu_sync into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "core_reset_n"]
+reason = "core-side acknowledge of the handshake and the core reset, each through salu_sync into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data"]
+reason = "frame fields held by the ring side from request until acknowledge, read by core_clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.response_refuse", "u_ring_node.response_data"]
+reason = "response held by the core side from acknowledge until the request falls, read by ring_clk only when the synchronized acknowledge is seen"
+
+# ------------------------------------------------------------------------------
+# Logic inserted by the flow
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after placement, and scan_en is low in function"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Power and drop are taken over the workload's steady state, not over its
+# bring-up, BIST and drain, which would dilute the power-virus activity. The
+# bump feed points (power.sources on the M9 straps) stand in
+# signoff/salu_bumps_$variant.toml, generated by scripts/bump_sources.py from the top's
+# power stage and copied there by 'make bumps'. The copy must equal the build's.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+[[rebuilt]]
+committed = "signoff/salu_bumps_$variant.toml"
+built     = "build/$variant/salu/bumps.toml"
