@@ -557,7 +557,7 @@ ECO_HOT_SPOTS_compact := VDD:68.688:96.240:235.872:222.432 VDD:0.000:185.712:68.
 ECO_HOT_SPOTS_spare := VDD:68.688:96.240:235.872:222.432 VDD:0.000:183.000:68.688:222.432 \
                        VSS:0.000:132.960:68.688:222.432 VSS:68.688:319.920:235.872:356.640 \
                        VSS:68.688:6.768:235.872:43.488
-# The speed grade's, from its own run before the ECO (ft-2), section 11.7:
+# The speed grade's, from its own run before the ECO (gt-2), section 11.7:
 # the same regions are the hottest there (units 3 to 5 and the spine beside
 # them on VDD; the spine's west band and units 0 and 7 on VSS).
 ECO_HOT_SPOTS_fast := $(ECO_HOT_SPOTS_spare)
@@ -673,6 +673,7 @@ SO_UNIT := $(RUNS)/salu_unit-$(OUTLINE)
 SO_TOP  := $(RUNS)/salu-$(OUTLINE)
 
 FLAT_TIMING_WITH = $(PYTHON) scripts/flat_timing.py --sta $(STA) --threads $(THREADS) --jobs 3 --macro-lib $(MACRO_LIB) \
+	$(if $(GRADE),--constraints constraints/fast) \
 	--slow-libs $(CELL_LIBS) --fast-libs $(FAST_LIBS) \
 	--unit-netlist $(1)/layout/final.v --unit-parasitics $(1)/parasitics
 FLAT_TIMING = $(call FLAT_TIMING_WITH,$(SO_UNIT))
@@ -1069,7 +1070,7 @@ func-sources:
 # applied to a copy in the grade's build folder. rtl/ and tb/ stay unchanged.
 # The grade's bench patch holds the core_reset test's reset for the same time
 # at 833 ps as at 943 ps: held for 320 cycles, it ended at 833 ps before the
-# test's second ring frame was answered (run fu-1).
+# test's second ring frame was answered (run gu-1).
 GRADE_PATCHES := $(FUNC_PATCHES) eco/fast_bench.patch
 
 ifneq ($(GRADE),)

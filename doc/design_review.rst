@@ -456,3 +456,66 @@ base top's and the revised top's runs named there.
      - r11-d (8cc97b1): ``make release-1.1-layouts`` 6 of 6 equal, and 4 of
        6 with the top's placement density changed; both releases'
        comparisons run in ``make signoff`` on the 1.2 base.
+
+6 Speed grade (release 1.3)
+===========================
+
+The speed grade's rows F-01 to F-04, each with the test or run that covers
+it so far. The runs are named in *Labuan-SALU runs*: m13 (release 1.2
+measured at 833 ps), gu-2 (the grade's unit, whole run) and gt-2 (the
+grade's top before its IR ECO, whole run). The grade is not released yet,
+so no row is covered by a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 7 22 43
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-01
+     - The locked limits add 1.2 mW to each macro's power, so every run of
+       the grade would judge power and drop at 1.2 mW, not the grade's
+       1.358 mW estimate.
+     - serious
+     - The grade's run-time copy of the macro's Liberty carries 0.158 mW
+       as leakage; the workload runs at 833 ps; the grid is judged against
+       the higher figure.
+     - gu-2: the unit's macro power 10.87 mW (8 x 1.358 mW), 18.64 mW in
+       all, drop 0.438% (within 0.6%). gt-2: the top before its IR ECO,
+       178.91 mW with each unit at gu-2's 18.64 mW, VDD 11.94 mV (1.706%),
+       VSS 12.26 mV (1.751%), within the 1.8% share. The release run and
+       the targets table's 1.25 times sum are not run yet.
+   * - F-02
+     - The unit's fixed outline leaves about 69 um2 of cell area after
+       layout (57 um2 at synthesis), while a faster multiplier alone may
+       cost about 47 um2.
+     - serious
+     - The area budget is stated (specification, section 11.3), each
+       lever's area is recorded, and utilization is checked on every trial.
+     - *Speed grade closure*, section 4: +17.4 um2 at synthesis and +25 um2
+       after layout (53.88% to 54.29%, gu-2's utilization figure); g1 and
+       g2 each with their utilization.
+   * - F-03
+     - Whole classes to SLVT would reach the 35% ceiling.
+     - serious
+     - SLVT by a rule on paths; flops, clock buffers and hold-critical cells
+       LVT; at most 25% per level, spares included, counted on every trial.
+     - The SLVT share on every trial (*Speed grade closure*, section 2):
+       unit 3.5%, top 4.3% on g2. Flops are barred from SLVT, and the clock
+       trees are LVT. Open: no check that each SLVT cell lies on a path
+       below the margin, and no hold-critical cell is held to LVT.
+   * - F-04
+     - The bank clock is not a setup lever: an earlier bank clock widens
+       the skew, a later one takes hold from the bank inputs.
+     - serious
+     - The banks stay on the tree; skew within 100 ps at each corner in
+       flat timing and positive bank-input hold at FF; stage 1 measured
+       from ``stage5_old``.
+     - The grade keeps release 1.2's tree and bank clocking (flow
+       unchanged). m13: skew 66.1 ps SS and 42.0 ps FF on release 1.2 at
+       833 ps; gu-2 and gt-2: hold met at FF on every endpoint, the bank
+       inputs included. Flat timing of the grade at 833 ps: see *Labuan-SALU
+       runs*.

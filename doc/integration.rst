@@ -550,3 +550,27 @@ run holds the base layers, pins and outline to the base (``[frozen]``), and
 the top is signed off again with the unit's new views and GDS, its own
 layout unchanged. Release 1.2's base layers are those of the 1.2 base, not
 those of release 1.1.
+
+11 Speed grade (release 1.3, in preparation)
+============================================
+
+A second speed grade of the same function is being built, for chips whose
+pipes run faster. It is not released: release 1.2 stays the one to
+integrate until release 1.3's record says otherwise. What differs for a
+chip team:
+
+- Period: ``core_clk`` at 833 ps (1.20 GHz) at SS, against 943 ps. The top's
+  port budgets are the same in ps (header 380, results 420, decision 470,
+  ring 1800). The ring clock and scan shift are unchanged.
+- Function: release 1.2's, with revision SUB_FLOOR in the base layers.
+  Register map, latency in cycles and the protocol are unchanged.
+- Power: about 179 mW for the top with its eight units (run gt-2), against
+  156 mW for release 1.2. The macros count at 1.358 mW each, an estimate
+  (release 1.2: 1.2 mW). The supply grid, bump plan and IR ECO are the same
+  in kind. The grade's own ECO straps follow from its own drop map.
+- Outline, pins, pin order and bump plan: release 1.2's, unchanged.
+- Views: the hand-off set of the grade is not written yet.
+- Telling the grades apart: the grade's sources are built from the
+  patched copy; there is no register or pin that reads the grade.
+  Its layouts and netlists are those of ``build/fast`` and its sign-off
+  configurations carry ``-fast`` in their names.

@@ -568,7 +568,7 @@ design descriptions are unchanged.
 The unit's outline is fixed (6,139.0 um2). Release 1.2 sits at 53.88%
 utilization, so the 55% ceiling leaves about 69 um2 of cell area after
 layout and about 57 um2 at synthesis. Each lever's cost against that
-budget is recorded in ``runs/grade_closure.rst``.
+budget is recorded in *Speed grade closure*.
 
 11.4 Threshold voltage and clocks
 ---------------------------------
@@ -607,22 +607,22 @@ The locked bench and revision SUB_FLOOR's bench patch run unchanged at
 833 ps, but for one run. The ``core_reset`` run holds the core in reset
 for 320 core cycles while two ring frames are answered, and expects both
 answers to come in reset. At 833 ps those 320 cycles end before the second
-frame is answered, so run fu-1 failed it ("unit ring frame during a core
+frame is answered, so run gu-1 failed it ("unit ring frame during a core
 reset: status 10"): the test's timing, not the design's response. The
 grade's bench patch holds the reset as long as at 943 ps (320 cycles of
 0.943 ns, 363 cycles at 0.833 ns). At 943 ps it gives the same 320 cycles.
-With it, run fu-2 passed every run.
+With it, run gu-2 passed every run.
 
 11.7 IR ECO targets
 -------------------
 
-Set from the grade's top before its IR ECO (run ft-2, ``salu-fast``),
+Set from the grade's top before its IR ECO (run gt-2, ``salu-fast``),
 as in sections 9.2 and 10.4, before the ECO ran. The top before its ECO
 dropped VDD 11.94 mV (1.706%) at unit 3's node and VSS 12.26 mV (1.751%) at
 a clock leaf buffer on the spine's west edge beside unit 4. Both are within
 the top's 1.8% share (12.6 mV), so the grid of the 1.2 base stands for the
 grade. Each target removes a quarter of its net's worst drop. The hottest
-regions are the 1.2 base's (``make ir-map`` of ft-2).
+regions are the 1.2 base's (``make ir-map`` of gt-2).
 
 =====  ==============  ==============  =================================================
 Net    Worst before    Target          Hot spots (regions above the target)

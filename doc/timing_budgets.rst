@@ -145,7 +145,7 @@ Release 1.2's final unit (after revision SUB_FLOOR) alone and its final
 top (after the IR ECO) flat with eight such units were timed by
 ``make grade-measure`` with their own constraints at 833 ps, setup at SS
 and hold at FF, func and bist (run m13, the measurement in
-``runs/grade_measure.rst``). Every endpoint within 30 ps of failing was
+*Speed grade measured*). Every endpoint within 30 ps of failing was
 sorted into classes:
 
 ==================  ==========  ==============  =================================================
@@ -262,4 +262,4 @@ alone: both are open.
 
 The unit's outline is fixed (6,139.0 um2), so the 55% ceiling leaves about
 69 um2 of cell area after layout and 57 um2 at synthesis above release
-1.2. Each lever's cost is recorded in ``runs/grade_closure.rst``.
+1.2. Each lever's cost is recorded in *Speed grade closure*.

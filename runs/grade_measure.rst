@@ -1,6 +1,6 @@
-=====================================================
-Speed grade: release 1.2 measured at 833 ps (run m13)
-=====================================================
+=================================================
+Speed grade measured: release 1.2 at 833 ps (m13)
+=================================================
 
 Run m13 timed release 1.2's final design at the speed grade's period
 before any change for the grade. The inputs were a rebuild of release 1.2

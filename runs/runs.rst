@@ -1005,3 +1005,138 @@ commit with the changes that its record describes.
      - --
      - --
      - --
+   * - d13
+     - a65af41
+     - salu_unit, salu
+     - make release-1.2-layouts in the development build after a machine
+       change (unit-final, the unit's whole run, views, top, the top's
+       extraction, power and drop, the two ECOs): 9 of 9 layouts equal
+       release 1.2's digests, 14 min; again after the floorplan script
+       gained the fixed-width option (16ce0a6+): 9 of 9 equal
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - m13
+     - 16ce0a6+
+     - salu_unit, salu
+     - make grade-measure: release 1.2's final unit and flat top timed at
+       833 ps with their own constraints (extractions from --only
+       parasitics runs of salu_unit-func and salu-eco-spare): unit -54.9 ps
+       (stage 1), multiply -46.4, result select -38.2, header to decision
+       -10.6; hold +6.4; skew 66.1 ps SS, 42.0 FF; hz_match +121.8 ps;
+       repeated on ab74241+ with the same figures (*Speed grade measured*)
+     - -54.9
+     - -18595
+     - +6.4
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade measured*
+   * - g1
+     - 0056e84+
+     - salu_unit
+     - the grade's unit to GDS (make OUTLINE=fast unit-final) with
+       synthesis reading no clock (SDC-002 on the shared constraints):
+       placement -439.6, clock stage -60.6, route -56.6 by the router; 56%
+       utilization at the clock stage; outline from the synthesized area
+     - -56.6
+     - -2111
+     - +9.9
+     - --
+     - --
+     - --
+     - 3397
+     - *Speed grade closure*
+   * - g2
+     - 16ce0a6
+     - salu_unit
+     - the grade's unit with synthesis reading the clocks and a 100 ps
+       synthesis margin, outline fixed at the 1.2 base's: synthesis 3001.5
+       um2; placement +31.5, clock stage -1.9, global route -2.5, route
+       -1.6 by the router; 54%
+     - -1.6
+     - -3.0
+     - +9.5
+     - --
+     - --
+     - --
+     - 3333
+     - *Speed grade closure*
+   * - gu-1
+     - 16ce0a6+
+     - salu_unit
+     - signoff run signoff/salu_unit_fast.toml: SIGNOFF FAIL on bench,
+       coverage, mutants and gatesim, each from the core_reset run at 833
+       ps (the reset of 320 core cycles ended before the second ring frame
+       was answered), and record; slack PASS +20.5 / +9.5 ps, 18.64 mW,
+       drop 0.438%
+     - +20.5
+     - --
+     - +9.5
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gu-2
+     - 16ce0a6+
+     - salu_unit
+     - salu_unit-fast whole run with the grade's bench patch: 28 passed,
+       FAIL on record only (no row yet); +20.5 / +9.5 ps, 18.64 mW (macros
+       10.87 mW), utilization 54.29%, drop 0.438%
+     - +20.5
+     - --
+     - +9.5
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gt-1
+     - 875708d+
+     - salu
+     - the grade's top to GDS (make OUTLINE=fast unit-views top-route, 58
+       s): placement -62.6, clock stage +16.7, global route +29.5, route
+       +41.7 by the router; 67% utilization
+     - +41.7
+     - 0
+     - +9.4
+     - --
+     - --
+     - --
+     - 54144
+     - *Speed grade closure*
+   * - gt-2
+     - 875708d+
+     - salu
+     - salu-fast whole run: 29 passed, FAIL on levels (gu-2's verdict) and
+       record; +45.4 / +9.5 ps, 178.91 mW; drop before the IR ECO VDD 11.94
+       mV (1.706%), VSS 12.26 mV (1.751%), both within the 1.8% share; the
+       IR ECO targets set from it
+     - +45.4
+     - --
+     - +9.5
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - ge-1
+     - 875708d+
+     - salu
+     - make OUTLINE=fast eco: the compact IR ECO on gt-2's drop report, 66
+       straps with 1,363 via arrays, no signal net touched (100 s)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -6,7 +6,7 @@
 # ECO targets
 # ------------------------------------------------------------------------------
 # The worst drop of each net a quarter below its figure before the ECO (the
-# grade's top, run ft-2: VDD 11.94 mV, VSS 12.26 mV), as the specification's
+# grade's top, run gt-2: VDD 11.94 mV, VSS 12.26 mV), as the specification's
 # section 11.7 sets them: VDD 8.95 mV, VSS 9.19 mV. The run's figure is the
 # worse of the two nets, so the lower bound holds both. The hot-spot rule is
 # held by scripts/eco_targets.py.
