@@ -825,7 +825,7 @@ TCLSH          ?= tclsh
 # unit after revision SUB_FLOOR: the top's GDS merged with that unit's, the
 # views and runs of both.
 HANDOFF_TOP_FINAL   ?= $(EC)/final
-ifeq ($(SPARES),)
+ifneq ($(OUTLINE),spare)
 HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_FINAL)/salu.gds
 HANDOFF_TOP_VIEWS    ?= $(EC)/views
 HANDOFF_TOP_SIGNOFF  ?= $(SO_ECO)
@@ -878,8 +878,8 @@ handoff:
 	    $(HANDOFF)/salu_unit/
 	cp $(HANDOFF_UNIT_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/salu_unit/salu_unit.spef
 	for mode in $(HANDOFF_MODES); do \
-	    $(TCLSH) scripts/handoff_sdc.tcl constraints/salu_$$mode.sdc $(HANDOFF)/salu/salu_$$mode.sdc && \
-	    $(TCLSH) scripts/handoff_sdc.tcl constraints/salu_unit_$$mode.sdc $(HANDOFF)/salu_unit/salu_unit_$$mode.sdc \
+	    $(TCLSH) scripts/handoff_sdc.tcl $(dir $(TOP_SDC))salu_$$mode.sdc $(HANDOFF)/salu/salu_$$mode.sdc && \
+	    $(TCLSH) scripts/handoff_sdc.tcl $(dir $(UNIT_SDC))salu_unit_$$mode.sdc $(HANDOFF)/salu_unit/salu_unit_$$mode.sdc \
 	    || exit 1; \
 	done
 	cp $(HANDOFF_TARGETS) $(HANDOFF)/targets.json

@@ -6,10 +6,21 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The outline (OUTLINE=spare, the 1.2 base and the default, compact or base)
-# goes to make and, as the variant, to each sign-off run.
+# The outline (OUTLINE=spare, the 1.2 base and the default, compact, base,
+# or fast, the speed grade) goes to make and, as the variant or the
+# grade's own configurations, to each sign-off run.
 export OUTLINE=${OUTLINE:-spare}
 variant=(-D "variant=$OUTLINE")
+# The speed grade (OUTLINE=fast) has configurations of its own.
+if [ "$OUTLINE" = fast ]; then
+    unit_config=(signoff/salu_unit_fast.toml)
+    top_config=(signoff/salu_fast.toml)
+    eco_config=(signoff/salu_ir_eco_fast.toml)
+else
+    unit_config=(signoff/salu_unit.toml "${variant[@]}")
+    top_config=(signoff/salu.toml "${variant[@]}")
+    eco_config=(signoff/salu_ir_eco.toml "${variant[@]}")
+fi
 log_dir=build/signoff/steps-$OUTLINE
 mkdir -p "$log_dir"
 results=$log_dir/results.txt
@@ -72,20 +83,27 @@ if [ "$OUTLINE" = spare ] && [ -z "$from" ]; then
         step release-1.1-layouts make release-1.1-layouts
     ) > "$log_dir/releases-lane.txt" 2>&1 &
     lane_pid=$!
+elif [ "$OUTLINE" = fast ] && [ -z "$from" ]; then
+    (
+        step release-1.0-layouts make release-1.0-layouts
+        step release-1.1-layouts make release-1.1-layouts
+        step release-1.2-layouts make release-1.2-layouts
+    ) > "$log_dir/releases-lane.txt" 2>&1 &
+    lane_pid=$!
 fi
 
 # The unit to GDS and its whole run. The compact outline's unit views read
 # that run's extraction, so the views and the top follow it.
 step unit-layout make unit-final
-step unit-signoff signoff run signoff/salu_unit.toml "${variant[@]}" -j 6 "${release[@]}"
+step unit-signoff signoff run "${unit_config[@]}" -j 6 "${release[@]}"
 step unit-views make unit-views
 
 # The top to GDS and its whole run before the ECO, whose drop report the
 # compact outline's ECO reads; then the ECO and its own whole run.
 step top-layout make top-route bumps
-step top-signoff signoff run signoff/salu.toml "${variant[@]}" -j 8
+step top-signoff signoff run "${top_config[@]}" -j 8
 step eco-layout make eco
-step eco-signoff signoff run signoff/salu_ir_eco.toml "${variant[@]}" -j 8 "${release[@]}"
+step eco-signoff signoff run "${eco_config[@]}" -j 8 "${release[@]}"
 
 # The top's views read its sign-off extraction
 step eco-views       make eco-views
