@@ -259,14 +259,20 @@ UNIT_VIEW_SPEF         := $(UNIT_VIEW_SPEF_$(OUTLINE))
 unit-final: $(U)/final/salu_unit.def $(U)/final/salu_unit.gds $(U)/final/salu_unit.png
 unit-views: $(U)/views/salu_unit.lef $(U)/views/salu_unit.gds
 
+# The speed grade's unit views time each input of a gate on its own, as the
+# top's views and sign-off do; releases 1.0 to 1.2 keep the layout tool's
+# default, so that their tops stay byte-equal.
+UNIT_VIEW_STAGE := $(if $(GRADE),abstract_own_inputs,abstract)
+UNIT_VIEW_FILES := flow/salu_unit/abstract.tcl $(if $(GRADE),flow/salu_unit/abstract_own_inputs.tcl $(VIEW_TIMING_TCL))
+
 $(U)/stamp/views: $(U)/final/salu_unit.odb $(UNIT_VIEW_SPEF) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl flow/salu_unit/abstract.tcl,$(PNR_VALUES))
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl $(UNIT_VIEW_FILES),$(PNR_VALUES))
 
 # One session a corner, so that each view holds its own corner's delays.
 $(U)/views/salu_unit.lef: $(U)/stamp/views
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF),abstract_slow)
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
-	$(call pnr_stage,salu_unit,abstract,$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
+	$(call pnr_stage,salu_unit,$(UNIT_VIEW_STAGE),$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=slow FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF),abstract_slow)
+	$(call pnr_stage,salu_unit,$(UNIT_VIEW_STAGE),$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=typical FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,TT)",abstract_typical)
+	$(call pnr_stage,salu_unit,$(UNIT_VIEW_STAGE),$(U)/final/salu_unit.odb,FLOW_VIEW_CORNER=fast FLOW_VIEW_SPEF=$(UNIT_VIEW_SPEF) FLOW_CELL_LIBS="$(call corner_libs,FF)",abstract_fast)
 
 # Every stage writes its DEF beside its database.
 $(U)/%.def: $(U)/%.odb ;
