@@ -613,15 +613,16 @@ include tools/sim.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 # The final design. On the 1.2 base it holds the unit after revision
-# SUB_FLOOR, with that ECO's chain report and the patched sources.
+# SUB_FLOOR, with that ECO's chain report and the patched sources; the
+# speed grade's sources are its own patched copy.
 SIM_DIR     := $(BUILD)/sim
 CELL_MODELS := $(SIM_DIR)/cells/files.f
 MACRO_MODEL := macros/fakeregfile_128x64.v
-FINAL_UNIT  := $(if $(SPARES),$(FE),$(U))
+FINAL_UNIT  := $(if $(filter spare,$(OUTLINE)),$(FE),$(U))
 UNIT_FINAL  := $(FINAL_UNIT)/final/salu_unit.v
 UNIT_CHAINS := $(FINAL_UNIT)/scan/chains.json
 TOP_FINAL   := $(T)/final/salu.v
-SIM_RTL     := $(if $(SPARES),$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)),$(RTL_FILES))
+SIM_RTL     := $(if $(filter spare,$(OUTLINE)),$(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(RTL_FILES)),$(RTL_FILES))
 TOP_RTL     := $(foreach file,$(SIM_RTL),$(if $(filter salu_unit% salu_bank.v,$(notdir $(file))),,$(file)))
 
 $(U)/4_place.v: $(U)/4_place.odb ;
@@ -1137,7 +1138,7 @@ FUNC_ECO_SPEF    := $(SO_UNIT)/parasitics/SS.spef
 func-eco: $(FE)/final/salu_unit.def $(FE)/final/salu_unit.gds $(FE)/final/salu_unit.png
 
 $(FE)/stamp/eco: $(U)/final/salu_unit.odb $(FUNC_ECO_SPEF) $(U)/scan/chains.json FORCE
-	@test -n "$(SPARES)" || { echo "the functional ECO needs the 1.2 base: OUTLINE=spare"; exit 1; }
+	@test "$(OUTLINE)" = spare || { echo "the functional ECO needs the 1.2 base: OUTLINE=spare"; exit 1; }
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_INPUTS) $(FLOW_COMMON) flow/salu_unit/setup.tcl $(FUNC_ECO_SCRIPTS),$(PNR_VALUES))
 
 $(FE)/final/salu_unit.odb: $(FE)/stamp/eco
@@ -1240,16 +1241,20 @@ $(FT)/views/salu.lef: $(FT)/stamp/views
 
 # The revision's directed run and the saturate and rewrite runs, with the
 # final unit netlist in the top's patched RTL, then with the final top.
-GATE_TESTS   := --test "sub_floor +seed=9" --test saturate --test "rewrite +seed=8"
+# The speed grade runs them at its own period with its own patched copy.
+GATE_PERIOD  := $(if $(GRADE), +period_ns=0.833)
+GATE_TESTS   := --test "sub_floor +seed=9$(GATE_PERIOD)" --test "saturate$(GATE_PERIOD)" --test "rewrite +seed=8$(GATE_PERIOD)"
+GATE_BENCH   := $(if $(GRADE),--testbench $(GRADE_SRC)/tb/salu_ref_model.sv --testbench $(GRADE_SRC)/tb/salu_tb.sv)
 FUNC_TOP_RTL := $(patsubst rtl/%,$(FUNC_SRC)/rtl/%,$(filter-out rtl/salu_unit%.v rtl/salu_bank.v,$(RTL_FILES)))
+GATE_TOP_RTL := $(if $(GRADE),$(filter-out %/salu_unit.v %/salu_unit_pipe.v %/salu_unit_fold.v %/salu_unit_lane.v %/salu_unit_banks.v %/salu_unit_bist.v %/salu_unit_registers.v %/salu_bank.v,$(RTL_FILES)),$(FUNC_TOP_RTL))
 GATE_UNIT    ?= $(UNIT_FINAL)
 GATE_TOP     ?= $(TOP_FINAL)
 
-gate-runs: func-sources
+gate-runs: $(if $(GRADE),$(GRADE_SRC)/stamp,func-sources)
 	$(call cell_models,$(GATE_UNIT) $(GATE_TOP))
-	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) $(call sim_sources,$(FUNC_TOP_RTL) $(GATE_UNIT)) \
+	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) $(GATE_BENCH) $(call sim_sources,$(GATE_TOP_RTL) $(GATE_UNIT)) \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/gate_runs_final
-	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) --top-netlist $(call sim_sources,$(GATE_UNIT) $(GATE_TOP)) \
+	$(PYTHON) scripts/gate_runs.py $(GATE_TESTS) $(GATE_BENCH) --top-netlist $(call sim_sources,$(GATE_UNIT) $(GATE_TOP)) \
 	    --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --work $(SIM_DIR)/gate_runs_top_final
 
 # ----------------------------------------------------------------------------
