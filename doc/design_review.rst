@@ -462,9 +462,10 @@ base top's and the revised top's runs named there.
 
 The speed grade's rows F-01 to F-04, each with the test or run that covers
 it so far. The runs are named in *Labuan-SALU runs*: m13 (release 1.2
-measured at 833 ps), gu-2 (the grade's unit, whole run) and gt-2 (the
-grade's top before its IR ECO, whole run). The grade is not released yet,
-so no row is covered by a release run.
+measured at 833 ps), gu-3 (the grade's unit), gt-5 and ge-2 (the grade's
+top before and after its IR ECO) and fl-f (flat timing and the targets
+table). The grade is not released yet, so no row is covered by a release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +484,14 @@ so no row is covered by a release run.
      - The grade's run-time copy of the macro's Liberty carries 0.158 mW
        as leakage; the workload runs at 833 ps; the grid is judged against
        the higher figure.
-     - gu-2: the unit's macro power 10.87 mW (8 x 1.358 mW), 18.64 mW in
-       all, drop 0.438% (within 0.6%). gt-2: the top before its IR ECO,
-       178.91 mW with each unit at gu-2's 18.64 mW, VDD 11.94 mV (1.706%),
-       VSS 12.26 mV (1.751%), within the 1.8% share. The release run and
-       the targets table's 1.25 times sum are not run yet.
+     - gu-3 (SIGNOFF PASS): the unit's macro power 10.87 mW (8 x 1.358
+       mW), 18.64 mW in all, drop 0.438% (within 0.6%). gt-5: the top
+       before its IR ECO, 179.54 mW with each unit at 18.64 mW, VDD
+       11.95 mV (1.708%) and VSS 13.01 mV (1.859%), the latter over the
+       1.8% share: open, the grid was not planned again (gt-2, on the
+       earlier unit views, had 12.26 mV, 1.751%). ge-2 (SIGNOFF PASS) after
+       the IR ECO: VDD 8.49 mV, VSS 7.82 mV. Targets table on gt-5: 1.25
+       times sum VDD 2.392%, VSS 2.870%, within 3%.
    * - F-02
      - The unit's fixed outline leaves about 69 um2 of cell area after
        layout (57 um2 at synthesis), while a faster multiplier alone may
@@ -496,16 +500,16 @@ so no row is covered by a release run.
      - The area budget is stated (specification, section 11.3), each
        lever's area is recorded, and utilization is checked on every trial.
      - *Speed grade closure*, section 4: +17.4 um2 at synthesis and +25 um2
-       after layout (53.88% to 54.29%, gu-2's utilization figure); g1 and
-       g2 each with their utilization.
+       after layout (53.88% to 54.29%, gu-3's utilization figure); g1 and
+       g2 each with their utilization; the targets table on fl-f (54.29%).
    * - F-03
      - Whole classes to SLVT would reach the 35% ceiling.
      - serious
      - SLVT by a rule on paths; flops, clock buffers and hold-critical cells
        LVT; at most 25% per level, spares included, counted on every trial.
-     - The SLVT share on every trial (*Speed grade closure*, section 2):
-       unit 3.5%, top 4.3% on g2. Flops are barred from SLVT, and the clock
-       trees are LVT. Open: no check that each SLVT cell lies on a path
+     - The SLVT share on every trial (*Speed grade closure*, section 2)
+       and the targets table on the grade (fl-f): unit 9.23%, top 6.13%.
+       Flops are barred from SLVT, and the clock trees are LVT. Open: no check that each SLVT cell lies on a path
        below the margin, and no hold-critical cell is held to LVT.
    * - F-04
      - The bank clock is not a setup lever: an earlier bank clock widens
@@ -516,6 +520,6 @@ so no row is covered by a release run.
        from ``stage5_old``.
      - The grade keeps release 1.2's tree and bank clocking (flow
        unchanged). m13: skew 66.1 ps SS and 42.0 ps FF on release 1.2 at
-       833 ps; gu-2 and gt-2: hold met at FF on every endpoint, the bank
-       inputs included. Flat timing of the grade at 833 ps: see *Labuan-SALU
-       runs*.
+       833 ps; gu-3, gt-5 and ge-2: hold met at FF on every endpoint, the
+       bank inputs included. fl-f, flat timing of the grade at 833 ps:
+       skew 81.5 ps at SS and 50.2 ps at FF, hold +8.4 ps.

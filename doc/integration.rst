@@ -564,7 +564,7 @@ chip team:
   ring 1800). The ring clock and scan shift are unchanged.
 - Function: release 1.2's, with revision SUB_FLOOR in the base layers.
   Register map, latency in cycles and the protocol are unchanged.
-- Power: about 179 mW for the top with its eight units (run gt-2), against
+- Power: about 180 mW for the top with its eight units (run ge-2), against
   156 mW for release 1.2. The macros count at 1.358 mW each, an estimate
   (release 1.2: 1.2 mW). The supply grid, bump plan and IR ECO are the same
   in kind. The grade's own ECO straps follow from its own drop map.

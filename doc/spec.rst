@@ -635,3 +635,11 @@ VSS    12.26 mV        9.19 mV         the spine's west band beside units 3 and 
 
 The configuration ``salu-eco-fast`` holds the worse net's bound as its goal
 (8.95 mV).
+
+The top was then rebuilt on unit views that time each gate input on its
+own (run gt-5). Before its ECO it dropped VDD 11.95 mV (1.708%) and VSS
+13.01 mV (1.859%), the latter over the top's 1.8% share, at a clock leaf
+buffer on the spine's west edge beside unit 4. The ECO ran on gt-5's
+report, a quarter off each net (VDD 8.96 mV, VSS 9.76 mV). The goal stays
+at 8.95 mV, 0.01 mV stricter than gt-5's VDD target. The grid was not
+planned again for the VSS miss; that is open.

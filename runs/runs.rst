@@ -1140,3 +1140,136 @@ commit with the changes that its record describes.
      - --
      - --
      - --
+   * - gu-3
+     - 875708d+
+     - salu_unit
+     - signoff run signoff/salu_unit_fast.toml --record: SIGNOFF PASS
+       salu_unit-fast, 28 checks; +20.5 / +9.5 ps at 833 ps, 18.64 mW
+       (macros 10.87 mW), utilization 54.29%, drop 0.438%; goals (period at
+       most 0.833 ns, setup in func and bist) met
+     - +20.5
+     - --
+     - +9.5
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gt-3
+     - 65740ee
+     - salu
+     - salu-fast --record on gt-1's top: FAIL on levels only, since the
+       copy of the unit's GDS beside its views was older than the GDS that
+       gu-3 judged (the unit's GDS had been written again with new dates),
+       so the units counted no power (29.79 mW); superseded by gt-5
+     - +45.4
+     - --
+     - +9.5
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gt-4
+     - a879fad
+     - salu
+     - the grade's top rebuilt on unit views that time each gate input on
+       its own (make OUTLINE=fast unit-views top-route): clock stage +10.5,
+       global route +7.9, route +16.4 by the router
+     - +16.4
+     - 0
+     - +8.8
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gt-5
+     - a879fad
+     - salu
+     - salu-fast --record on gt-4: FAIL on ir only, VSS 13.01 mV (1.859%)
+       against the top's 1.8% share at a clock leaf buffer on the spine's
+       west edge beside unit 4; VDD 11.95 mV (1.708%); +22.7 / +8.4 ps,
+       179.54 mW
+     - +22.7
+     - --
+     - +8.4
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - ge-2
+     - a879fad
+     - salu
+     - make OUTLINE=fast eco on gt-5's drop report, then signoff run
+       signoff/salu_ir_eco_fast.toml --record: SIGNOFF PASS salu-eco-fast,
+       31 checks; +21.7 / +8.4 ps, 179.55 mW, drop VDD 8.49 mV (1.213%),
+       VSS 7.82 mV (1.117%), goal 8.95 mV met
+     - +21.7
+     - --
+     - +8.4
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gs-1
+     - ba46c48
+     - salu_unit, salu
+     - make OUTLINE=fast scan-sim reset-sim bist-sim on gu-3's unit and
+       gt-4's top netlists: scan flush of every chain, four-state reset and
+       BIST all PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - gg-1
+     - ba46c48
+     - salu_unit, salu
+     - make OUTLINE=fast gate-runs: the directed SUB_FLOOR, saturate and
+       rewrite runs at 833 ps with the grade's bench, the unit netlist in
+       the patched top RTL and with both netlists: all PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - fl-f
+     - ba46c48
+     - salu_unit, salu
+     - make OUTLINE=fast flat-timing on gu-3 and gt-5 at 833 ps: PASS,
+       setup +23.6 ps, hold +8.4 ps, skew 81.5 ps SS and 50.2 ps FF; make
+       OUTLINE=fast targets: 14 of 14 met (SLVT unit 9.23%, top 6.13%; 1.25
+       times sum VDD 2.392%, VSS 2.870%)
+     - +23.6
+     - 0
+     - +8.4
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*
+   * - fl-fe
+     - ba46c48+
+     - salu_unit, salu
+     - make OUTLINE=fast flat-timing-eco targets-eco eco-targets on gu-3
+       and ge-2: flat timing PASS (+22.1 / +8.4 ps, skew 81.4 ps SS, 50.2
+       ps FF); targets 14 of 14 (1.25 times sum VDD 1.773%, VSS 1.944%);
+       ECO targets OPEN (drops met, hot-spot rule open on both nets with
+       its reason)
+     - +22.1
+     - 0
+     - +8.4
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*

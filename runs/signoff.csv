@@ -83,6 +83,27 @@ salu-eco-compact,setup_slack_ns,0.101795
 salu-eco-compact,synth_cells,19232
 salu-eco-compact,timed_endpoints,38288
 salu-eco-compact,wire_length_um,298851
+salu-eco-fast,bench_cycles,31766
+salu-eco-fast,bench_decision_latency_cycles,5
+salu-eco-fast,bench_headers_per_cycle,1
+salu-eco-fast,bench_rmw_window_cycles,4
+salu-eco-fast,bench_updates_per_unit_cycle,1
+salu-eco-fast,bench_workload_end_ns,23932.1
+salu-eco-fast,bench_workload_start_ns,10604.1
+salu-eco-fast,cell_area_um2,4962.26
+salu-eco-fast,core_area_um2,80544.1
+salu-eco-fast,die_area_um2,87787.9
+salu-eco-fast,die_aspect,1.5
+salu-eco-fast,excepted_endpoints,2964
+salu-eco-fast,exceptions,14
+salu-eco-fast,hold_slack_ns,0.008371
+salu-eco-fast,max_delays_ns,0.7
+salu-eco-fast,period_ns,0.833
+salu-eco-fast,power_mw,179.548
+salu-eco-fast,setup_slack_ns,0.021746
+salu-eco-fast,synth_cells,19348
+salu-eco-fast,timed_endpoints,38288
+salu-eco-fast,wire_length_um,300778
 salu-eco-spare,bench_cycles,30407
 salu-eco-spare,bench_decision_latency_cycles,5
 salu-eco-spare,bench_headers_per_cycle,1
@@ -104,6 +125,27 @@ salu-eco-spare,setup_slack_ns,0.099353
 salu-eco-spare,synth_cells,19232
 salu-eco-spare,timed_endpoints,38288
 salu-eco-spare,wire_length_um,294308
+salu-fast,bench_cycles,31766
+salu-fast,bench_decision_latency_cycles,5
+salu-fast,bench_headers_per_cycle,1
+salu-fast,bench_rmw_window_cycles,4
+salu-fast,bench_updates_per_unit_cycle,1
+salu-fast,bench_workload_end_ns,23932.1
+salu-fast,bench_workload_start_ns,10604.1
+salu-fast,cell_area_um2,4962.26
+salu-fast,core_area_um2,80544.1
+salu-fast,die_area_um2,87787.9
+salu-fast,die_aspect,1.5
+salu-fast,excepted_endpoints,2964
+salu-fast,exceptions,14
+salu-fast,hold_slack_ns,0.008353
+salu-fast,max_delays_ns,0.7
+salu-fast,period_ns,0.833
+salu-fast,power_mw,179.537
+salu-fast,setup_slack_ns,0.022681
+salu-fast,synth_cells,19348
+salu-fast,timed_endpoints,38288
+salu-fast,wire_length_um,300778
 salu-func,bench_cycles,30407
 salu-func,bench_decision_latency_cycles,5
 salu-func,bench_headers_per_cycle,1
@@ -186,6 +228,26 @@ salu_unit-compact,setup_slack_ns,0.057262
 salu_unit-compact,synth_cells,5615
 salu_unit-compact,timed_endpoints,8642
 salu_unit-compact,wire_length_um,63043
+salu_unit-fast,bench_cycles,31766
+salu_unit-fast,bench_decision_latency_cycles,5
+salu_unit-fast,bench_headers_per_cycle,1
+salu_unit-fast,bench_rmw_window_cycles,4
+salu_unit-fast,bench_updates_per_unit_cycle,1
+salu_unit-fast,bench_workload_end_ns,23932.1
+salu_unit-fast,bench_workload_start_ns,10604.1
+salu_unit-fast,cell_area_um2,1042.85
+salu_unit-fast,core_area_um2,6139
+salu_unit-fast,die_area_um2,6139
+salu_unit-fast,excepted_endpoints,996
+salu_unit-fast,exceptions,11
+salu_unit-fast,hold_slack_ns,0.009543
+salu_unit-fast,max_delays_ns,0.7
+salu_unit-fast,period_ns,0.833
+salu_unit-fast,power_mw,18.6404
+salu_unit-fast,setup_slack_ns,0.020536
+salu_unit-fast,synth_cells,5770
+salu_unit-fast,timed_endpoints,8648
+salu_unit-fast,wire_length_um,64261.6
 salu_unit-func,bench_cycles,30407
 salu_unit-func,bench_decision_latency_cycles,5
 salu_unit-func,bench_headers_per_cycle,1
