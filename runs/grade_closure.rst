@@ -116,6 +116,14 @@ bist-sim``, run gs-1), all PASS; the directed SUB_FLOOR, ``saturate`` and
 run gg-1), all PASS with the unit netlist in the top's patched RTL and
 with both netlists.
 
+The grade's hand-off (``make OUTLINE=fast eco-views handoff
+handoff-unit-timing``, run ho-f) passed: stand-alone constraints of every
+mode, 990 top and 218 unit pins in LEF and GDS, the top's views against
+flat timing within 5.99 ps, and the unit's own views, written with each
+gate input on its own, against the unit's flat timing within 1.08 ps
+(tolerance 10 ps). Release 1.2's unit views, written with the layout
+tool's default, missed that tolerance on seven input hold arcs (run uv-1).
+
 4 Area against the budget
 =========================
 
@@ -149,5 +157,5 @@ runs already had those names, so the records use the new ones.
   goal kept gt-2's bound of 8.95 mV, which is 0.01 mV stricter.
 - A check that every SLVT logic cell lies on a path below the setup
   margin is not built, and no cell is held to LVT for hold alone.
-- No release run of the grade, no one-command release, no hand-off check
-  of the grade: see *Labuan-SALU runs* for what ran.
+- No release run of the grade and no one-command release: see
+  *Labuan-SALU runs* for what ran.

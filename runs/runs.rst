@@ -1273,3 +1273,19 @@ commit with the changes that its record describes.
      - --
      - --
      - *Speed grade closure*
+   * - ho-f
+     - ba46c48+
+     - salu_unit, salu
+     - make OUTLINE=fast eco-views handoff handoff-unit-timing on gu-3 and
+       ge-2: constraints PASS, pins PASS (990 / 218), the top's views
+       against flat timing PASS (worst 5.99 ps, tolerance 10 ps), the
+       unit's own views (each gate input on its own) against its flat
+       timing PASS (worst 1.08 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Speed grade closure*

@@ -139,6 +139,11 @@ step scan-sim        make scan-sim
 step reset-sim       make reset-sim
 step bist-sim        make bist-sim
 step handoff         make handoff
+# The speed grade's unit views time each gate input on its own, and its
+# hand-off checks them against the unit's flat timing.
+if [ "$OUTLINE" = fast ]; then
+    step handoff-unit-timing make handoff-unit-timing
+fi
 
 if [ -n "$lane_pid" ]; then
     wait "$lane_pid"
