@@ -1289,3 +1289,18 @@ commit with the changes that its record describes.
      - --
      - --
      - *Speed grade closure*
+   * - frozen-retry-2
+     - 59ce69e
+     - salu
+     - signoff run signoff/salu_func_eco.toml --only frozen (own --out),
+       tried again as the tool notes asked, after the revised unit's
+       extraction and views were rebuilt: OPEN on the same refusal,
+       frozen.start is the final layout itself; the pending row stands
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
