@@ -124,6 +124,22 @@ gate input on its own, against the unit's flat timing within 1.08 ps
 (tolerance 10 ps). Release 1.2's unit views, written with the layout
 tool's default, missed that tolerance on seven input hold arcs (run uv-1).
 
+The drop maps before and after the grade's IR ECO, on a 15 mV scale,
+were written by ``make OUTLINE=fast ir-map IR_RUN=build/signoff/salu-fast
+IR_PNG=doc/images/salu_ir_pre_eco_fast.png IR_SCALE_MV=15`` (gt-5) and the
+same with ``salu-eco-fast`` (ge-2). Before the ECO, the VSS rise peaks in
+the spine's west band beside units 3 and 4, the farthest place from the
+VSS bump columns; VDD peaks at unit 3's node. After it, both nets are
+under 8.5 mV everywhere.
+
+.. image:: ../doc/images/salu_ir_pre_eco_fast.png
+   :width: 420
+   :alt: the grade's static drop before its IR ECO, VDD and VSS side by side
+
+.. image:: ../doc/images/salu_ir_post_eco_fast.png
+   :width: 420
+   :alt: the grade's static drop after its IR ECO
+
 4 Area against the budget
 =========================
 
