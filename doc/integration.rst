@@ -226,8 +226,8 @@ and the table, aborts BIST, clears both error counters and returns every
 core-domain register to its reset value. ``HOLD`` is therefore set and
 ``dec_stall`` stays high until the control plane has reloaded the words
 and cleared ``HOLD``. The register pairs in the banks are not cleared. The
-ring keeps running, but its nodes refuse frames for core-domain registers
-during the reset and for up to 4 ``ring_clk`` cycles after it.
+ring keeps running, and the frames that its nodes refuse around the reset
+are given in *Labuan-SALU interface*, section 1.1.
 
 A ring reset alone drops every frame on the ring and every access under
 way, and ``ring_out_valid`` is low while the nodes are in reset. Traffic
@@ -270,7 +270,7 @@ The other rules are these:
   and at least 64.
 - Packets in recirculation across a core reset are dropped.
 - An instruction or select word is rewritten only while no packet in the
-  block selects it.
+  block or in recirculation selects it.
 
 4 Configuration ring
 ====================
@@ -281,7 +281,7 @@ The ring is a byte-wide daisy chain on ``ring_clk``. It enters at
 valid high on each, followed by at least one idle cycle, and the host keeps
 at most one frame on the ring. A frame that no node owns leaves the block
 10 ``ring_clk`` cycles after it enters. The owning node returns it marked
-done or refused within 64 cycles of its last byte.
+done or refused, within the bound of *Labuan-SALU interface*, section 5.1.
 
 The registers are listed below. All are in the core domain. Their fields
 and access rules are in *Labuan-SALU interface*, sections 5.2 to 5.4.
@@ -356,10 +356,10 @@ started from the ring in function mode. The sequence is as follows:
 2. Read ``STATUS`` until bit 5 shows the stage idle, which needs ``HOLD``
    and no valid header in the last 16 core cycles. A unit is idle when, in
    addition, no table entry names it.
-3. Write ``BIST`` of each unit with bit 0 = 1. The start is refused unless
-   the unit is idle.
+3. Write ``BIST`` of each unit with bit 0 = 1. The start is refused as
+   *Labuan-SALU interface*, section 5.3, states.
 4. Read ``BIST`` until bit 1 (done) is set. Bit 2 is the fail flag and
-   bits 5:3 the lowest failing bank.
+   bits 5:3 the lowest failing bank (*Labuan-SALU interface*, section 5.3).
 5. Clear ``HOLD``.
 
 Inside the block the top drives each unit's ``ctl_idle``. The unit raises

@@ -60,9 +60,10 @@ dropped. The register pairs in the banks are not cleared. An update whose
 have been written. The match stage must drop every packet in recirculation
 across a core reset.
 
-A ring node sees the core reset through a synchronizer. A frame for a
-core-domain register is refused while the core is in reset, and up to 4
-``ring_clk`` cycles after it ends. A frame whose access is under way when
+A ring node sees the core reset through a synchronizer. A frame whose last
+byte reaches its node while ``core_rst_n`` is low is refused. One that
+reaches it in the 4 ``ring_clk`` cycles after ``core_rst_n`` rises may be
+refused, and a later one is served. A frame whose access is under way when
 the core reset arrives is refused too, and a write in it may or may not have
 taken effect before the reset cleared the register.
 
@@ -163,7 +164,9 @@ deferred, shows 0 in both.
 The match stage and recirculation path around the block must keep these
 rules, and the testbench that stands in for them keeps them too.
 
-- Tags are unique among packets in the block or in recirculation.
+- Tags are unique among packets in the block or in recirculation. A packet
+  leaves the block with the ``res_*`` beat of its last pass
+  (``dec_recirc`` = 0), so its tag may be on the pins again in that cycle.
 - Timestamps of the packets in the block or in recirculation lie within
   2^31 - 1 of each other. Otherwise the age order of section 4.1 is cyclic,
   entries on one key wait for each other, and nothing commits on that key
@@ -179,7 +182,7 @@ rules, and the testbench that stands in for them keeps them too.
   age-out.
 - Packets in recirculation across a core reset are dropped.
 - An instruction word or select word is rewritten only while no packet in
-  the block selects it (section 5.4).
+  the block or in recirculation selects it (section 5.4).
 
 3 Stateful unit behaviour
 =========================
@@ -295,8 +298,8 @@ entry.
 The table has 16 entries, one for each deferred packet. An entry holds the
 packet's timestamp and tag, its allocation rank, its age, a mask of the
 units it is deferred on, and for each such unit the folded index. A
-replay's own entry is the valid entry whose timestamp and tag equal the
-replay's. A new packet has no own entry, whatever its timestamp and tag.
+replay takes every valid entry with its timestamp and tag as its own. A new
+packet has no own entry, whatever its timestamp and tag.
 
 4.3 Decision
 ------------
@@ -378,15 +381,17 @@ ring read and write of one register                 served in ring order (one fr
 ``dec_stall`` is high while the core logic is in reset, while ``HOLD`` is
 1, while any unit's BIST runs, and while fewer than 10 table entries are
 free. It rises at most one cycle after the ``dec_valid`` beat of the
-decision that left fewer than 10 free. With the match stage's 2-cycle
-reaction (section 2.2) at most 9 new packets reach a decision after that
-one, 4 already in the block and 5 on the pins, and each allocates at most
-one entry, so an obedient match stage never fills the table unless an entry
-has aged out. A replay whose entry aged out allocates again when it
-returns, and ``dec_stall`` does not stop replays, so after an age-out the
-table can be full even for an obedient sender, and that replay is counted
-in ``ORDER_ERRORS``. The margin is exact: the 10-entry threshold and the
-2-cycle reaction leave no spare entry.
+decision that left fewer than 10 free. It falls at most one cycle after the
+``dec_valid`` beat, or the age-out, that leaves 10 or more free, when no
+other cause holds. With the match stage's 2-cycle reaction (section 2.2) at
+most 9 new packets reach a decision after that one, 4 already in the block
+and 5 on the pins, and each allocates at most one entry, so an obedient
+match stage never fills the table unless an entry has aged out. A replay
+whose entry aged out allocates again when it returns, and ``dec_stall``
+does not stop replays, so after an age-out the table can be full even for
+an obedient sender, and that replay is counted in ``ORDER_ERRORS``. The
+margin is exact: the 10-entry threshold and the 2-cycle reaction leave no
+spare entry.
 
 5 Configuration ring
 ====================
@@ -412,13 +417,13 @@ Byte    Contents
 The host sends status 00. A node that does not own the address passes every
 byte on unchanged after one ``ring_clk`` cycle, so a byte of a frame that no
 node owns, on ``ring_in_*`` in cycle k, is on ``ring_out_*`` unchanged in
-cycle k + 10. The node that
-owns the address takes the frame off the ring, performs the access in the
-core domain, and sends the frame on with status 01 (done) or 10 (refused),
-within 64 ``ring_clk`` cycles of its last byte. A read returns the register
-in bytes 3 to 6, with unused bits zero. A refused frame keeps the data that
-it came with. Bytes that reach a node while it is sending its own frame are
-dropped.
+cycle k + 10. The node that owns the address takes the frame off the ring,
+performs the access in the core domain, and sends the frame on with status
+01 (done) or 10 (refused), and its first byte leaves the node within 64
+``ring_clk`` cycles after the node took the frame's last byte. A read
+returns the register in bytes 3 to 6, with unused bits zero. A refused
+frame keeps the data that it came with. A write that is done keeps its data
+too. Bytes that reach a node while it is sending its own frame are dropped.
 
 5.2 Top registers (node 0)
 --------------------------
@@ -457,9 +462,10 @@ Register       Addr    R/W   Reset     Contents
                                        read bit 1 as 0 and ignore a 1
                                        written there
 ``BIST``       0x01    RW    0x0       write bit 0 = 1: start, refused unless
-                                       the unit is idle; read: bit 0 running,
-                                       bit 1 done, bit 2 fail, bits 5:3
-                                       lowest failing bank
+                                       the unit is idle and while its BIST
+                                       runs; read: bit 0 running, bit 1
+                                       done, bit 2 fail, bits 5:3 lowest
+                                       failing bank, 0 when bit 2 is 0
 ``INSTR[s]``   0x08+s  RW    0x0       bits 16:0, the word of section 3.3
 =============  ======  ====  ========  =======================================
 
@@ -470,7 +476,8 @@ An access to an address that the node does not have, and a write to a
 read-only register, is refused. A write of ``BIST`` with bit 0 = 0 does
 nothing and is done. ``FOLD`` and a BIST start are refused unless the unit
 is idle, because a fold change orphans table entries and BIST takes the
-bank ports from live traffic. ``SUB_FLOOR`` is written with ``FOLD``, so no
+bank ports from live traffic. A BIST start is also refused while the unit's
+BIST runs. ``SUB_FLOOR`` is written with ``FOLD``, so no
 update is in the unit's pipe when it changes. ``INSTR`` and ``XSEL`` may be
 written at any time, but the control plane rewrites only a word that no
 packet selects and then switches ``hdr_instr_sel``.
@@ -480,15 +487,15 @@ packet selects and then switches ``hdr_instr_sel``.
 
 Each unit runs a March C- test over all eight banks at once, through both
 ports, on ``core_clk``. The start is accepted only while the unit is idle
-(section 5.2). While BIST runs, ``BIST`` bit 0 is 1 and ``dec_stall`` is
+(section 5.2) and its BIST is not running (section 5.3). While BIST runs, ``BIST`` bit 0 is 1 and ``dec_stall`` is
 high, and a header that enables the unit is deferred on it. The unit's
 ``ctl_bist_busy`` rises in the cycle after the start is accepted and falls
 no earlier than 8 cycles after BIST's last bank access, so no packet that
 read a bank during BIST is committed. A run takes
 under 1,500 core cycles. At its end bit 1 is set, bit 2 tells whether any
 read differed from the expected data and bits 5:3 give the lowest failing
-bank. BIST leaves every register pair of the unit at zero. A core reset
-aborts it and clears the status.
+bank. A start clears bits 5:1. BIST leaves every register pair of the unit
+at zero. A core reset aborts it and clears the status.
 
 7 Test
 ======
