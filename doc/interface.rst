@@ -60,12 +60,15 @@ dropped. The register pairs in the banks are not cleared. An update whose
 have been written. The match stage must drop every packet in recirculation
 across a core reset.
 
-A ring node sees the core reset through a synchronizer. A frame whose last
-byte reaches its node while ``core_rst_n`` is low is refused. One that
-reaches it in the 4 ``ring_clk`` cycles after ``core_rst_n`` rises may be
-refused, and a later one is served. A frame whose access is under way when
-the core reset arrives is refused too, and a write in it may or may not have
-taken effect before the reset cleared the register.
+The ring keeps running through a core reset, and every frame is answered
+within the bound of section 5.1. A frame whose last byte reaches its node
+while ``core_rst_n`` is low is refused. One that reaches it in the 4
+``ring_clk`` cycles after ``core_rst_n`` rises may be refused, and a later
+one is served. A refused frame has no effect, so a refused write leaves the
+register at its reset value. A frame whose register access the core logic
+made before the reset arrived is done: a read returns the value that the
+register held then, and the reset clears a written register after the
+write.
 
 1.2 Ring reset
 --------------

@@ -62,6 +62,20 @@ captures its reset in one register of its own. Every clock gate's enable is
 forced on while its domain is in reset, so synchronous resets reach gated
 flops.
 
+A ring node's core side alone decides whether a frame is served. It
+answers every request, also while the core logic is in reset, and refuses
+each request that reaches it in reset or in the 12 ``core_clk`` cycles
+after the node's reset ends, without accessing the register. A request
+reaches the core side at most one ``ring_clk`` cycle and three ``core_clk``
+cycles after its frame's last byte, so the 12 cycles cover a frame that
+ended while ``core_rst_n`` was low, and they end before the request of a
+frame 4 ``ring_clk`` cycles after ``core_rst_n`` rises, for ``core_clk``
+periods from 0.4 to 1.2 ns. Only the ring reset clears the acknowledge and
+the held response, so a core reset leaves an answer in flight as it is,
+and the ring side always waits for it. Each result lane loads zero while
+the top is in reset, because a unit holds its last result for one edge
+more than the top.
+
 The three timing modes are listed below.
 
 =========  ===================================  ================================

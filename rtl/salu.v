@@ -509,7 +509,9 @@ module salu #(
             );
 
             // A lane loads while it or the unit holds a result, so a lane that
-            // is not valid always reads zero without a reset on its data.
+            // is not valid always reads zero without a reset on its data. It
+            // loads zero while the top is in reset, since the unit still holds
+            // its last result for one more edge.
             reg        lane_loaded;
             reg [63:0] lane_data;
             wire       lane_clk;
@@ -526,7 +528,7 @@ module salu #(
             end
 
             always @(posedge lane_clk) begin
-                lane_data <= unit_res_data[64*u +: 64];
+                lane_data <= unit_res_data[64*u +: 64] & {64{core_reset_n}};
             end
 
             assign res_data[64*u +: 64] = lane_data;

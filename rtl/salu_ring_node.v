@@ -47,17 +47,10 @@ module salu_ring_node (
     reg  [1:0]  frame_status;
     reg         request;
 
-    wire        core_ready;
     wire        acknowledge_ring;
     wire        core_acknowledge;
     wire        core_refuse;
     wire [31:0] core_read_data;
-
-    salu_sync #(.WIDTH(1)) u_core_reset_sync (
-        .clk (ring_clk),
-        .d   (core_rst_n),
-        .q   (core_ready)
-    );
 
     salu_sync #(.WIDTH(1)) u_acknowledge_sync (
         .clk (ring_clk),
@@ -111,12 +104,10 @@ module salu_ring_node (
                         byte_count <= byte_count + 3'd1;
                     end
                 end
+                // The core side answers every request, in reset too, so
+                // the ring side never decides a refusal of its own.
                 STATE_REQUEST: begin
-                    if (!core_ready) begin
-                        state        <= STATE_SEND;
-                        byte_count   <= 3'd0;
-                        frame_status <= STATUS_REFUSED;
-                    end else if (!acknowledge_ring) begin
+                    if (!acknowledge_ring) begin
                         state   <= STATE_WAIT;
                         request <= 1'b1;
                     end
@@ -127,11 +118,6 @@ module salu_ring_node (
                         byte_count   <= 3'd0;
                         request      <= 1'b0;
                         frame_status <= core_refuse ? STATUS_REFUSED : STATUS_DONE;
-                    end else if (!core_ready) begin
-                        state        <= STATE_SEND;
-                        byte_count   <= 3'd0;
-                        request      <= 1'b0;
-                        frame_status <= STATUS_REFUSED;
                     end
                 end
                 STATE_SEND: begin
@@ -233,26 +219,31 @@ module salu_ring_node (
     );
 
     reg        acknowledge;
-    reg        armed;
+    reg  [3:0] settle_count;
     reg        response_refuse;
     reg [31:0] response_data;
 
-    wire side_reset_n = core_rst_n & ring_ready_core;
-    wire new_request  = request_core & ~acknowledge;
+    wire new_request = request_core & ~acknowledge;
+    wire core_open   = core_rst_n & (settle_count == 4'd0);
 
-    // A request already raised when the core side left reset is answered
-    // as refused, because its access may have been cut by the reset.
+    // A request can reach the core side up to one ring cycle and three core
+    // cycles after its frame's last byte, so requests are refused for 12
+    // core cycles after the reset. That covers a frame that ended while
+    // core_rst_n was low, and ends before a frame 4 ring cycles after the
+    // reset, for core_clk periods from 0.4 to 1.2 ns.
     always @(posedge core_clk) begin
-        if (!side_reset_n) begin
-            armed <= 1'b0;
-        end else if (!request_core) begin
-            armed <= 1'b1;
+        if (!core_rst_n) begin
+            settle_count <= 4'd12;
+        end else if (settle_count != 4'd0) begin
+            settle_count <= settle_count - 4'd1;
         end
     end
 
-    // four-phase acknowledge
+    // Four-phase acknowledge. Only the ring reset clears the handshake, so
+    // a core reset leaves an answer in flight as it is, held for the ring
+    // side that samples it.
     always @(posedge core_clk) begin
-        if (!side_reset_n) begin
+        if (!ring_ready_core) begin
             acknowledge <= 1'b0;
         end else if (new_request) begin
             acknowledge <= 1'b1;
@@ -263,16 +254,16 @@ module salu_ring_node (
 
     // held response
     always @(posedge core_clk) begin
-        if (!side_reset_n) begin
+        if (!ring_ready_core) begin
             response_refuse <= 1'b0;
             response_data   <= 32'd0;
         end else if (new_request) begin
-            response_refuse <= ~armed | reg_refuse;
+            response_refuse <= ~core_open | reg_refuse;
             response_data   <= reg_read_data;
         end
     end
 
-    assign reg_request    = new_request & armed;
+    assign reg_request    = new_request & core_open;
     assign reg_write      = frame_write;
     assign reg_address    = frame_address;
     assign reg_write_data = frame_data;

@@ -110,8 +110,8 @@ reason = "ring-side request of the handshake and the ring reset, each through sa
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.acknowledge", "core_reset_n"]
-reason = "core-side acknowledge of the handshake and the core reset, each through salu_sync into ring_clk"
+from   = ["u_ring_node.acknowledge"]
+reason = "core-side acknowledge of the handshake, through salu_sync into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,7 +121,7 @@ reason = "frame fields held by the ring side from request until acknowledge, rea
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.response_refuse", "u_ring_node.response_data"]
-reason = "response held by the core side from acknowledge until the request falls, read by ring_clk only when the synchronized acknowledge is seen"
+reason = "response held by the core side from acknowledge until the request falls, read by ring_clk only when the synchronized acknowledge is seen. A core reset leaves it as it is, and only the ring reset clears it, with the ring side in reset too"
 
 # ------------------------------------------------------------------------------
 # Logic inserted by the flow
