@@ -108,9 +108,10 @@ export FLOW_DONT_USE   := $(DONT_USE)
 FLOW_COMMON := $(sort $(filter-out flow/common/spares.tcl,$(wildcard flow/common/*.tcl)))
 PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(OUTLINE) $(UNIT_BANKS) $(CELL_LIBS) $(DONT_USE)
 
-# The speed grade keeps the 1.2 base's unit outline (167.184 x 36.72 um),
-# whatever its synthesized area.
-ifneq ($(GRADE),)
+# The 1.2 base and the speed grade keep release 1.2's unit outline (167.184
+# x 36.72 um), whatever their synthesized area, so that the top's outline,
+# pins and bump plan stay as that release has them.
+ifneq ($(SPARES),)
 export FLOW_UNIT_WIDTH := 167.184
 PNR_VALUES += $(FLOW_UNIT_WIDTH)
 endif
@@ -966,68 +967,44 @@ ir-map:
 	    --sources $(BUMPS) --png $(IR_PNG) --scale-mv $(IR_SCALE_MV) $(if $(IR_CLIP),--clip)
 
 # ----------------------------------------------------------------------------
-# Release 1.0's layouts
+# Releases 1.0, 1.1 and 1.2 as delivered
 # ----------------------------------------------------------------------------
 
-.PHONY: release-1.0-layouts compare-release-1.0
+.PHONY: release-1.0-layouts release-1.1-layouts release-1.2-layouts \
+        compare-release-1.0 compare-release-1.1 compare-release-1.2
 
-RELEASE_1_0_DIGESTS := runs/release_1.0_layouts.sha256
+# The three releases were built from the RTL before the core reset mend,
+# which changes every layer of both levels. Each is built again from the
+# last commit that holds that RTL, in a work tree of its own, by that
+# commit's target of the same name, which compares the final layouts with
+# the release's digests (DEFs byte for byte, GDS with the writer's dates
+# zeroed). The work tree needs the repository's history.
+RELEASED_COMMIT := 7446fe4
+RELEASED_TREE   := build/releases/$(RELEASED_COMMIT)
 
-# Builds release 1.0's three final layouts (unit, top, top after its ECO)
-# from this checkout with the base outline and compares them with the
-# release's digests: DEFs byte for byte, GDS with the writer's dates zeroed.
-release-1.0-layouts:
-	$(MAKE) --no-print-directory OUTLINE=base UNIT_BANKS=row unit-route top-route eco
-	$(MAKE) --no-print-directory OUTLINE=base UNIT_BANKS=row compare-release-1.0
+$(RELEASED_TREE)/Makefile:
+	rm -rf $(RELEASED_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASED_TREE) $(RELEASED_COMMIT)
 
-# The comparison alone, on what is built.
+# The work tree's make sees none of the settings that this Makefile
+# exports: a setting that the older Makefile leaves unset, such as the unit's
+# fixed width, would otherwise reach its flow from here.
+EXPORTED := $(filter-out FLOW_HOME,$(sort $(foreach name,$(.VARIABLES),$(if $(filter FLOW_% SIM PYTHONDONTWRITEBYTECODE,$(name)),$(name)))))
+
+release-1.0-layouts release-1.1-layouts release-1.2-layouts: $(RELEASED_TREE)/Makefile
+	env $(foreach name,$(EXPORTED),-u $(name)) -u OUTLINE -u MAKEFLAGS -u MFLAGS \
+	    $(MAKE) --no-print-directory -C $(RELEASED_TREE) $@
+
+# The comparisons alone, on what the work tree has built
 compare-release-1.0:
-	$(PYTHON) scripts/compare_layouts.py --build build/base --digests $(RELEASE_1_0_DIGESTS)
-
-# ----------------------------------------------------------------------------
-# Release 1.1's layouts
-# ----------------------------------------------------------------------------
-
-.PHONY: release-1.1-layouts compare-release-1.1
-
-RELEASE_1_1_DIGESTS := runs/release_1.1_layouts.sha256
-
-# Release 1.1's unit views read the unit's sign-off extraction, and its ECO
-# the top's drop report, so the runs that make them come in between: the
-# unit's whole run, whose power the top counts for each copy only from a
-# whole run, then the top's extraction, power and drop.
-release-1.1-layouts:
-	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row unit-final
-	signoff run signoff/salu_unit.toml -D variant=compact -j 6
-	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row unit-views top-route
-	signoff run signoff/salu.toml -D variant=compact -j 8 --only parasitics,power,ir
-	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row eco
-	$(MAKE) --no-print-directory OUTLINE=compact UNIT_BANKS=row compare-release-1.1
+	$(PYTHON) scripts/compare_layouts.py --build $(RELEASED_TREE)/build/base --digests runs/release_1.0_layouts.sha256
 
 compare-release-1.1:
-	$(PYTHON) scripts/compare_layouts.py --build build/compact --digests $(RELEASE_1_1_DIGESTS)
-
-# ----------------------------------------------------------------------------
-# Release 1.2's layouts
-# ----------------------------------------------------------------------------
-
-.PHONY: release-1.2-layouts compare-release-1.2
-
-RELEASE_1_2_DIGESTS := runs/release_1.2_layouts.sha256
-
-# As release 1.1's, with the base's drop report and the unit's extraction
-# read by the two ECOs: the IR ECO on the top, then revision SUB_FLOOR on
-# the unit and the top's GDS merged with the revised unit.
-release-1.2-layouts:
-	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row unit-final
-	signoff run signoff/salu_unit.toml -D variant=spare -j 6
-	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row unit-views top-route
-	signoff run signoff/salu.toml -D variant=spare -j 8 --only parasitics,power,ir
-	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row eco func-eco func-top
-	$(MAKE) --no-print-directory OUTLINE=spare UNIT_BANKS=row compare-release-1.2
+	$(PYTHON) scripts/compare_layouts.py --build $(RELEASED_TREE)/build/compact --digests runs/release_1.1_layouts.sha256
 
 compare-release-1.2:
-	$(PYTHON) scripts/compare_layouts.py --build build/spare --revision --digests $(RELEASE_1_2_DIGESTS)
+	$(PYTHON) scripts/compare_layouts.py --build $(RELEASED_TREE)/build/spare --revision --digests runs/release_1.2_layouts.sha256
 
 # ----------------------------------------------------------------------------
 # Bank arrangements of the compact unit
@@ -1048,25 +1025,40 @@ bank-arrangement-pictures:
 	done
 
 # ----------------------------------------------------------------------------
-# Revision SUB_FLOOR (release 1.2): patched copies of the sources
+# Patched copies of the bench and of revision SUB_FLOOR's sources
 # ----------------------------------------------------------------------------
 
-.PHONY: func-sources
+.PHONY: bench-sources func-sources
 
-# rtl/ and tb/ stay as release 1.1 has them. The revision's RTL change and
-# the bench's additions are patches in eco/, applied here to a copy that
-# the functional ECO's configurations and checks read.
-FUNC_PATCHES := eco/sub_floor_rtl.patch eco/sub_floor_bench.patch
+# $(call patched_copy,FOLDER,FOLDERS,PATCHES): FOLDERS (rtl, tb) copied to
+# FOLDER with PATCHES applied in turn
+define patched_copy
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r $(2) $(1).new/
+	for patch in $(3); do \
+	    patch -p0 -d $(1).new --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	rm -rf $(1)
+	mv $(1).new $(1)
+endef
+
+# tb/ is locked. The core reset tests are a patch of the bench, applied to
+# a copy that the base configurations (design.json, designs/salu_unit.json)
+# read, and after revision SUB_FLOOR's patches to the copies below.
+BENCH_SRC     := build/bench/src
+BENCH_PATCHES := eco/core_reset_bench.patch
+
+bench-sources:
+	$(call patched_copy,$(BENCH_SRC),tb,$(BENCH_PATCHES))
+
+# rtl/ stays without revision SUB_FLOOR. The revision's RTL change and its
+# bench additions are patches in eco/, applied here to a copy that the
+# functional ECO's configurations and checks read.
+FUNC_PATCHES := eco/sub_floor_rtl.patch eco/sub_floor_bench.patch $(BENCH_PATCHES)
 
 func-sources:
-	rm -rf $(FUNC_SRC).new
-	mkdir -p $(FUNC_SRC).new
-	cp -r rtl tb $(FUNC_SRC).new/
-	for patch in $(FUNC_PATCHES); do \
-	    patch -p0 -d $(FUNC_SRC).new --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	rm -rf $(FUNC_SRC)
-	mv $(FUNC_SRC).new $(FUNC_SRC)
+	$(call patched_copy,$(FUNC_SRC),rtl tb,$(FUNC_PATCHES))
 
 # ----------------------------------------------------------------------------
 # The speed grade's sources (OUTLINE=fast)

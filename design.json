@@ -47,8 +47,8 @@
   "bench": {
     "top": "salu_tb",
     "files": [
-      "tb/salu_ref_model.sv",
-      "tb/salu_tb.sv"
+      "build/bench/src/tb/salu_ref_model.sv",
+      "build/bench/src/tb/salu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/salu_ref_model.sv",
+  "model": "build/bench/src/tb/salu_ref_model.sv",
   "macros": [
     {
       "name": "salu_unit",

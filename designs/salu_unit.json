@@ -47,8 +47,8 @@
       "rtl/salu_decision.v",
       "rtl/salu_decision_entry.v",
       "rtl/salu_reset_sync.v",
-      "tb/salu_ref_model.sv",
-      "tb/salu_tb.sv"
+      "build/bench/src/tb/salu_ref_model.sv",
+      "build/bench/src/tb/salu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     "instance": "dut.g_unit[0].u_unit"
   },
   "spec": "doc/interface.rst",
-  "model": "tb/salu_ref_model.sv",
+  "model": "build/bench/src/tb/salu_ref_model.sv",
   "macros": [
     {
       "name": "fakeregfile_128x64",

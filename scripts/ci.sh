@@ -34,8 +34,9 @@ signoff_step() {
     step "$name" signoff "$@"
 }
 
-# Sign-off checks on the sources
+# Sign-off checks on the sources, with the bench's patched copy
 signoff_step lock            lock
+step bench-sources make bench-sources
 signoff_step unit-function   run signoff/salu_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_unit
 signoff_step top-function    run signoff/salu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 

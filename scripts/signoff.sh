@@ -48,6 +48,13 @@ if [ "${RELEASE:-0}" = 1 ]; then
     release=(--release)
 fi
 
+# RECORD=1 renews the record rows (runs/signoff.csv) from every whole run,
+# after a change that moves the figures; the file is then committed.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
+
 # A step that passes with items left open (its last line says OPEN, make's
 # own directory lines aside) is counted apart from those that passed.
 step() {
@@ -72,18 +79,12 @@ step() {
     grep -v '^make\[[0-9]*\]: \(Entering\|Leaving\) directory' "$log_dir/$name.log" | tail -1
 }
 
-# The earlier releases, each built again from this checkout in a folder of
-# its own (build/base, build/compact) and compared with its digests. They
-# share no file with the 1.2 build, so they run beside it, one after the
-# other, and the summary waits for them.
+# The earlier releases, each built again from the commit that holds their
+# RTL, in a work tree of its own, and compared with its digests. They share
+# no file with this build, so they run beside it, one after the other, and
+# the summary waits for them.
 lane_pid=""
-if [ "$OUTLINE" = spare ] && [ -z "$from" ]; then
-    (
-        step release-1.0-layouts make release-1.0-layouts
-        step release-1.1-layouts make release-1.1-layouts
-    ) > "$log_dir/releases-lane.txt" 2>&1 &
-    lane_pid=$!
-elif [ "$OUTLINE" = fast ] && [ -z "$from" ]; then
+if [ -z "$from" ]; then
     (
         step release-1.0-layouts make release-1.0-layouts
         step release-1.1-layouts make release-1.1-layouts
@@ -94,16 +95,17 @@ fi
 
 # The unit to GDS and its whole run. The compact outline's unit views read
 # that run's extraction, so the views and the top follow it.
+step bench-sources make bench-sources
 step unit-layout make unit-final
-step unit-signoff signoff run "${unit_config[@]}" -j 6 "${release[@]}"
+step unit-signoff signoff run "${unit_config[@]}" -j 6 "${release[@]}" "${record[@]}"
 step unit-views make unit-views
 
 # The top to GDS and its whole run before the ECO, whose drop report the
 # compact outline's ECO reads; then the ECO and its own whole run.
 step top-layout make top-route bumps
-step top-signoff signoff run "${top_config[@]}" -j 8
+step top-signoff signoff run "${top_config[@]}" -j 8 "${record[@]}"
 step eco-layout make eco
-step eco-signoff signoff run "${eco_config[@]}" -j 8 "${release[@]}"
+step eco-signoff signoff run "${eco_config[@]}" -j 8 "${release[@]}" "${record[@]}"
 
 # The top's views read its sign-off extraction
 step eco-views       make eco-views
@@ -112,13 +114,13 @@ step eco-views       make eco-views
 # whole run, its views, then the top with it and that run
 if [ "$OUTLINE" = spare ]; then
     step func-layout       make func-synth func-eco
-    step func-unit-signoff signoff run signoff/salu_unit_func_eco.toml -j 6 "${release[@]}"
+    step func-unit-signoff signoff run signoff/salu_unit_func_eco.toml -j 6 "${release[@]}" "${record[@]}"
     step func-unit-views   make func-eco-views
     step func-top-layout   make func-top
     # A whole run, not a release run: its frozen check refuses a start that
     # equals the final layout (signoff/pending, a 'tool:' row), and a
     # release run allows nothing open. func-top-unchanged stands in.
-    step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8
+    step func-top-signoff  signoff run signoff/salu_func_eco.toml -j 8 "${record[@]}"
     step func-top-unchanged make func-top-unchanged
     step func-top-views    make func-top-views
 fi

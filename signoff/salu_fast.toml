@@ -42,11 +42,12 @@ sdc  = ["constraints/fast/salu_bist.sdc"]
 # The error counters' saturation takes 316,000 cycles, more than the twelve
 # main runs together, so it and the instruction-word rewrite run as a second
 # bench of the same testbench. Mutants and coverage count them, and every run
-# must pass there with no mutant in.
+# must pass there with no mutant in. The core reset sweep and the result
+# port's directed reset run join them for the same reason.
 [[extra_bench]]
 top      = "salu_tb"
 files    = ["build/fast/src/tb/salu_ref_model.sv", "build/fast/src/tb/salu_tb.sv"]
-plusargs = ["+test=saturate +period_ns=0.833", "+test=rewrite +seed=8 +period_ns=0.833", "+test=sub_floor +seed=9 +period_ns=0.833"]
+plusargs = ["+test=saturate +period_ns=0.833", "+test=rewrite +seed=8 +period_ns=0.833", "+test=sub_floor +seed=9 +period_ns=0.833", "+test=ring_core_reset +period_ns=0.833", "+test=result_reset +period_ns=0.833"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

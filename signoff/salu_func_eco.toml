@@ -53,11 +53,12 @@ sdc  = ["constraints/salu_bist.sdc"]
 # main runs together, so it and the instruction-word rewrite run as a second
 # bench of the same testbench. The revision's directed run joins them, since
 # a bench holds twelve runs at most. Mutants and coverage count them, and
-# every run must pass there with no mutant in.
+# every run must pass there with no mutant in. The core reset sweep and the result
+# port's directed reset run join them for the same reason.
 [[extra_bench]]
 top      = "salu_tb"
 files    = ["build/func/src/tb/salu_ref_model.sv", "build/func/src/tb/salu_tb.sv"]
-plusargs = ["+test=saturate", "+test=rewrite +seed=8", "+test=sub_floor +seed=9"]
+plusargs = ["+test=saturate", "+test=rewrite +seed=8", "+test=sub_floor +seed=9", "+test=ring_core_reset", "+test=result_reset"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -54,11 +54,12 @@ sdc  = ["constraints/salu_bist.sdc"]
 # The error counters' saturation takes 316,000 cycles, more than the twelve
 # main runs together, so it and the instruction-word rewrite run as a second
 # bench of the same testbench. Mutants and coverage count them, and every run
-# must pass there with no mutant in.
+# must pass there with no mutant in. The core reset sweep and the result
+# port's directed reset run join them for the same reason.
 [[extra_bench]]
 top      = "salu_tb"
-files    = ["tb/salu_ref_model.sv", "tb/salu_tb.sv"]
-plusargs = ["+test=saturate", "+test=rewrite +seed=8"]
+files    = ["build/bench/src/tb/salu_ref_model.sv", "build/bench/src/tb/salu_tb.sv"]
+plusargs = ["+test=saturate", "+test=rewrite +seed=8", "+test=ring_core_reset", "+test=result_reset"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -42,6 +42,14 @@ top      = "salu_unit_tb"
 files    = ["tb/salu_unit_tb.sv"]
 plusargs = ["+seed=1"]
 
+# The core reset sweep at the unit's ring node and the result port's
+# directed reset run, apart from the main runs, which a bench holds twelve
+# of at most.
+[[extra_bench]]
+top      = "salu_tb"
+files    = ["build/bench/src/tb/salu_ref_model.sv", "build/bench/src/tb/salu_tb.sv"]
+plusargs = ["+test=ring_core_reset", "+test=result_reset"]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
