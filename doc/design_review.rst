@@ -15,9 +15,10 @@ design.
 1 Runs
 ======
 
-The RTL is frozen at d7aeb0a and has not changed since. Every cover in
-section 2 comes from the clean build c1, a fresh checkout of b5882af built
-by ``make signoff``, unless the row says otherwise. The runs of that build
+The RTL was frozen at d7aeb0a for releases 1.0 to 1.2. Its one change
+since is the core reset mend (commit 66a34cc), which row DR-05 covers.
+Every cover in section 2 comes from the clean build c1, a fresh checkout of
+b5882af built by ``make signoff``, unless the row says otherwise. The runs of that build
 are listed below.
 
 ==========  ==============================================  ====================================
@@ -113,14 +114,20 @@ The table below gives every finding.
      - A ring write to a unit's instruction word during a core reset is lost
        or lands after release, racing the first header.
      - serious
-     - Each node sees the other domain's reset through a synchronizer and
-       refuses such frames; handshakes clear from both sides.
-     - ``test=core_reset,seed=5`` in c1-t and c1-u, in which frames to the
-       top and to a unit are refused during the reset and frames after it
-       are done. ``test=ring_reset,seed=6`` in c1-t and c1-u, in which the
-       frame after a cut write is done. The ``crossings`` check of c1-t
-       and c1-u found every crossing listed, with the resets and the
-       handshake through synchronizers.
+     - Each node's core side alone decides. It answers every request, also
+       in reset, and refuses without an access each one that reaches it in
+       reset or in the 12 core cycles after. Only the ring reset clears the
+       handshake and the held response, and the ring side always waits for
+       the answer (commit 66a34cc, *Core reset mend*).
+     - ``test=ring_core_reset`` in cr-u and cr-t, which sweeps core resets
+       of 4 to 8 edges over the ring phase around writes and reads at node
+       0 and node 8 and checks status, data and the register after the
+       reset, and which fails on the RTL before the mend (run cr-0).
+       ``test=core_reset,seed=5`` in cr-u and cr-t, whose frames around
+       the reset are judged on their data. ``test=ring_reset,seed=6`` in
+       c1-t and c1-u, in which the frame after a cut write is done. The
+       ``crossings`` check of cr-u and cr-t found every crossing listed,
+       with the reset and the handshake through synchronizers.
    * - DR-06
      - A BIST start in mid-traffic takes the bank ports from live updates.
      - serious

@@ -22,11 +22,11 @@ The ports, registers and outcomes are defined in *Labuan-SALU interface*.
 1.1 Outline
 -----------
 
-Release 1.2 hands over the compact outline with spare cells
-(``OUTLINE=spare``, the default) and revision SUB_FLOOR (section 9). Its
-outline, pins and bumps are release 1.1's (``OUTLINE=compact``, still
-buildable and equal to release 1.1's layouts by ``make
-release-1.1-layouts``). The block is a rectangle of 241.92 x 362.88 um (87,788 um2), its
+Releases 1.2 and 1.2.1 hand over the compact outline with spare cells
+(``OUTLINE=spare``, the default) and revision SUB_FLOOR (section 9). Their
+outline, pins and bumps are release 1.1's (``OUTLINE=compact``). ``make
+release-1.1-layouts`` rebuilds release 1.1's layouts as delivered and
+compares them with the release's. The block is a rectangle of 241.92 x 362.88 um (87,788 um2), its
 west edge 1.5 times its north edge, and its views are written in R0. In
 that orientation a spine of top logic, 62.688 um wide, runs along the west
 edge, and the eight units of 167.184 x 36.72 um stand in one column east of
@@ -34,7 +34,8 @@ it, unit 0 at the north, 8.016 um apart. Rows start 6 um inside the die
 edge. The derivation is in *Labuan-SALU floorplan*, section 5.
 
 Release 1.0's outline (``OUTLINE=base``) stays buildable from the same
-checkout, its layouts equal to release 1.0's (``make release-1.0-layouts``):
+checkout, and ``make release-1.0-layouts`` rebuilds release 1.0's layouts
+as delivered. The outlines differ as follows.
 
 =====================  ==========================  ==========================
 Item                   Release 1.1 (compact)       Release 1.0 (base)
@@ -396,7 +397,7 @@ the macro's data.
 ===================
 
 ``make handoff`` copies the views of both levels into ``build/handoff`` and
-checks the copies. It reads built results only. For release 1.2
+checks the copies. It reads built results only. For release 1.2.1
 (``OUTLINE=spare``) these are the final design: the unit after its
 functional ECO (``make func-eco func-eco-views``), the top after its IR ECO
 with that unit inside (``make func-top func-top-views``), the sign-off runs
@@ -513,6 +514,25 @@ Release        Bit 1 read
 1.1 and 1.0    0
 =============  ==========
 
+Releases 1.0, 1.1 and 1.2 as delivered differ from *Labuan-SALU
+interface*, sections 1.1 and 2.1, around a core reset. Release 1.2.1 has
+the interface's behaviour, with the same function, outline, pins and bump
+plan as release 1.2. The table below gives the differences of the earlier
+releases, each at every ring node, and how a chip team can avoid them.
+
+=======================================  ==================================================
+Seen in releases 1.0 to 1.2              Avoided by
+=======================================  ==================================================
+a frame refused around a short core      waiting for the reply of every frame before
+reset may still have taken effect        ``core_rst_n`` falls, and sending none until 4
+                                         ``ring_clk`` cycles after it rises
+a read under way when the core reset     the same
+arrives may come back done with 0
+``res_data`` carries the units' last     reading ``res_data`` only while ``res_valid``
+results for two edges after the top's    is 1
+reset, with ``res_valid`` at 0
+=======================================  ==================================================
+
 10 Spare cells and metal-only changes
 =====================================
 
@@ -555,15 +575,17 @@ those of release 1.1.
 ============================================
 
 A second speed grade of the same function is being built, for chips whose
-pipes run faster. It is not released: release 1.2 stays the one to
-integrate until release 1.3's record says otherwise. What differs for a
+pipes run faster. It is not released: the 1.2 line (section 9) stays the
+one to integrate until release 1.3's record says otherwise. What differs for a
 chip team:
 
 - Period: ``core_clk`` at 833 ps (1.20 GHz) at SS, against 943 ps. The top's
   port budgets are the same in ps (header 380, results 420, decision 470,
   ring 1800). The ring clock and scan shift are unchanged.
-- Function: release 1.2's, with revision SUB_FLOOR in the base layers.
-  Register map, latency in cycles and the protocol are unchanged.
+- Function: release 1.2.1's, with revision SUB_FLOOR in the base layers.
+  Register map, latency in cycles and the protocol are unchanged. The
+  grade's layouts recorded so far were built from the sources before the
+  core reset mend, and are to be built again with it.
 - Power: about 180 mW for the top with its eight units (run ge-2), against
   156 mW for release 1.2. The macros count at 1.358 mW each, an estimate
   (release 1.2: 1.2 mW). The supply grid, bump plan and IR ECO are the same

@@ -15,10 +15,13 @@ packet whose key has an older update still pending is recirculated, and later
 packets to that key follow it in timestamp order. The block is built in ASAP7
 for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-The RTL is frozen at commit d7aeb0a. A later change to it needs a reason
-from a report, a review finding or a failing test, named in its commit
-message and in the runs records. Release 1.2's change of function is a
-patch applied to a copy, and leaves the frozen RTL as it is (section 10).
+Releases 1.0 to 1.2 were built from the RTL of commit d7aeb0a. Release
+1.2.1 and the speed grade are built from ``rtl/`` as it stands, which
+differs from it only by the core reset mend of the ring node and the
+result lanes (section 2). A change to the RTL needs a reason from a report,
+a review finding or a failing test, named in its commit message and in the
+runs records. Release 1.2's change of function is a patch applied to a
+copy, and leaves ``rtl/`` as it is (section 10).
 
 The ports, registers and every outcome that verification needs are stated in
 *Labuan-SALU interface*. This document gives the structure, the pipeline, the

@@ -1304,3 +1304,70 @@ commit with the changes that its record describes.
      - --
      - --
      - --
+   * - cr-0
+     - 665b6c1+
+     - salu
+     - signoff run signoff/salu.toml --only design,bench in a work tree
+       with rtl/ of 7446fe4 (before the core reset mend) and the patched
+       bench, and the second bench's two new runs of that build:
+       core_reset,seed=5 FAIL (1 error), ring_core_reset FAIL (4,272
+       errors at 263 of 4,380 points), result_reset FAIL (10 errors);
+       the other main runs PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-1
+     - d74d593
+     - salu_unit, salu
+     - signoff run signoff/salu.toml and signoff/salu_unit.toml --only
+       lock,design,bench,coverage,mutants (own --out) on the mended RTL:
+       PASS at both levels (top mutants 96.7%, control 100%; unit
+       mutants 512 s), and the two new runs of the top's build:
+       ring_core_reset PASS (4,380 points, 0 with errors, 27 s),
+       result_reset PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-u
+     - d74d593+
+     - salu_unit
+     - RECORD=1 make signoff (development build of release 1.2.1,
+       OUTLINE=spare): signoff run signoff/salu_unit.toml -D
+       variant=spare --record, SIGNOFF PASS salu_unit-spare, 28 checks;
+       +55.7 / +6.8 ps, 16.55 mW, utilization 54.18%, drop 2.06 mV
+       (0.294%), 5,661 cells at synthesis (release 1.2: 5,615), mutants
+       96.7% (control 90%), 1,044 s
+     - +55.7
+     - --
+     - +6.8
+     - --
+     - 0
+     - 5,661
+     - 1,036
+     - *Core reset mend*
+   * - cr-t
+     - d74d593+
+     - salu
+     - same build: signoff run signoff/salu.toml -D variant=spare
+       --record, SIGNOFF PASS salu-spare, 30 checks; +89.8 / +7.0 ps,
+       158.21 mW, drop VDD 10.63 mV (1.518%) at unit 3, VSS 9.88 mV
+       (1.411%) at a clock leaf buffer on the spine's west edge, 19,775
+       cells at synthesis (release 1.2: 19,232), 2,672 s
+     - +89.8
+     - --
+     - +7.0
+     - --
+     - 0
+     - 19,775
+     - 4,869
+     - *Core reset mend*
