@@ -108,13 +108,17 @@ export FLOW_DONT_USE   := $(DONT_USE)
 FLOW_COMMON := $(sort $(filter-out flow/common/spares.tcl,$(wildcard flow/common/*.tcl)))
 PNR_VALUES  := $(PNR_VERSION) $(THREADS) $(OUTLINE) $(UNIT_BANKS) $(CELL_LIBS) $(DONT_USE)
 
-# The 1.2 base and the speed grade keep release 1.2's unit outline (167.184
-# x 36.72 um), whatever their synthesized area, so that the top's outline,
-# pins and bump plan stay as that release has them.
-ifneq ($(SPARES),)
-export FLOW_UNIT_WIDTH := 167.184
+# Every outline keeps its release's unit width (release 1.0's 142.128 um,
+# release 1.1's and 1.2's 167.184 um), whatever its synthesized area, so
+# that the top's outline, pins and bump plan stay as the release has them.
+# The core reset mend adds about 1.2 um2 of cells a unit, which would
+# otherwise take the width one step wider.
+UNIT_WIDTH_base    := 142.128
+UNIT_WIDTH_compact := 167.184
+UNIT_WIDTH_spare   := 167.184
+UNIT_WIDTH_fast    := 167.184
+export FLOW_UNIT_WIDTH := $(UNIT_WIDTH_$(OUTLINE))
 PNR_VALUES += $(FLOW_UNIT_WIDTH)
-endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
