@@ -171,11 +171,30 @@ for {set index 0} {$index < 40} {incr index} {
     lappend vectors [list $assignments [expr {$address == 0 ? 1 : 0}]]
 }
 lassign [nets_of_function [fan_in_nets [list [$fold_flop findITerm D]]] $vectors] select_true select_inverted
-if {[llength $select_true] == 0 || [llength $select_inverted] == 0} {
-    error "FOLD's address select: [llength $select_true] true and [llength $select_inverted] inverted nets found"
+if {[llength $select_true] == 0 && [llength $select_inverted] == 0} {
+    error "FOLD's address select: no net found in either polarity"
 }
-set select   [lindex [lsort -command {apply {{a b} {expr {[driver_arrival $a] < [driver_arrival $b] ? -1 : 1}}}} $select_true] 0]
-set select_n [lindex [lsort -command {apply {{a b} {expr {[driver_arrival $a] < [driver_arrival $b] ? -1 : 1}}}} $select_inverted] 0]
+proc earliest {nets} {
+    return [lindex [lsort -command {apply {{a b} {expr {[driver_arrival $a] < [driver_arrival $b] ? -1 : 1}}}} $nets] 0]
+}
+
+# A base whose synthesis built the select in one polarity only gets the
+# other from a spare inverter beside that net's driver.
+if {[llength $select_true] > 0} {
+    set select [earliest $select_true]
+} else {
+    set select_n [earliest $select_inverted]
+    set select   [new_net sub_floor_select]
+    set inverter [take_spare inv_small [location [[net_driver $select_n] getInst]] "FOLD's address select, true"]
+    wire_spare $inverter [list A $select_n Y $select]
+}
+if {[llength $select_inverted] > 0} {
+    set select_n [earliest $select_inverted]
+} elseif {![info exists select_n]} {
+    set select_n [new_net sub_floor_select_n]
+    set inverter [take_spare inv_small [location [[net_driver $select] getInst]] "FOLD's address select, inverted"]
+    wire_spare $inverter [list A $select Y $select_n]
+}
 puts $record "  FOLD select [$select getName], inverted [$select_n getName]"
 
 # The written bit, frame_data[1], in true polarity: the inverter on its flop's
@@ -211,23 +230,42 @@ attach $floor_flop D $next
 # ----------------------------------------------------------------------------
 
 # FOLD's old read data has 0 in bit 1, so the held response bit takes
-# sub_floor when a request is taken (core and ring resets released, new
-# request, not yet acknowledged) and FOLD is addressed.
+# sub_floor when a request is taken (ring reset released, new request, not
+# yet acknowledged) and FOLD is addressed. The core reset takes no part,
+# since the core side answers in reset too.
 puts $record "Read-back"
-set vectors {}
-for {set index 0} {$index < 48} {incr index} {
-    set word [expr {$index < 16 ? $index : [next_word] & 15}]
-    lassign [lmap bit {0 1 2 3} {expr {($word >> $bit) & 1}}] reset ready request ack
-    set assignments [list $reset_flop $reset $ready_flop $ready $request_flop $request $ack_flop $ack]
-    set assignments [concat $assignments [word_assignments $address_flops [next_word]]]
-    lappend vectors [list $assignments [expr {$reset && $ready && $request && !$ack}]]
+proc capture_vectors {with_ready} {
+    global reset_flop ready_flop request_flop ack_flop address_flops
+    set vectors {}
+    for {set index 0} {$index < 48} {incr index} {
+        set word [expr {$index < 16 ? $index : [next_word] & 15}]
+        lassign [lmap bit {0 1 2 3} {expr {($word >> $bit) & 1}}] reset ready request ack
+        set assignments [list $reset_flop $reset $ready_flop $ready $request_flop $request $ack_flop $ack]
+        set assignments [concat $assignments [word_assignments $address_flops [next_word]]]
+        if {$with_ready} {
+            lappend vectors [list $assignments [expr {$ready && $request && !$ack}]]
+        } else {
+            lappend vectors [list $assignments [expr {!$ready || ($request && !$ack)}]]
+        }
+    }
+    return $vectors
 }
-lassign [nets_of_function [fan_in_nets [list [$response_flop findITerm D]]] $vectors] capture_true capture_inverted
+set response_cone [fan_in_nets [list [$response_flop findITerm D]]]
+lassign [nets_of_function $response_cone [capture_vectors 1]] capture_true capture_inverted
+
+# Where synthesis folded the ring reset into the load select (load while
+# in reset, with the data forced to 0), that select is taken and the ring
+# reset is put back after it.
+set ready_n "NULL"
 if {[llength $capture_true] == 0} {
-    error "no net of the response capture found"
+    lassign [nets_of_function $response_cone [capture_vectors 0]] capture_true capture_inverted
+    if {[llength $capture_true] == 0} {
+        error "no net of the response capture found"
+    }
+    set ready_n [inverted_output $ready_flop]
 }
 set capture [lindex $capture_true 0]
-puts $record "  capture [$capture getName]"
+puts $record "  capture [$capture getName][expr {$ready_n eq "NULL" ? "" : ", ring reset [$ready_n getName]"}]"
 
 set response_old [[$response_flop findITerm D] getNet]
 set point [location $response_flop]
@@ -235,6 +273,11 @@ set pick_n   [new_net sub_floor_read_n]
 set pick     [new_net sub_floor_read]
 set response [new_net sub_floor_response]
 wire_spare [take_spare nand2 $point "read-back, capture and FOLD select"] [list A $capture B $select Y $pick_n]
+if {$ready_n ne "NULL"} {
+    set pick_ready_n [new_net sub_floor_read_ready_n]
+    wire_spare [take_spare or2 $point "read-back, ring reset"] [list A $pick_n B $ready_n Y $pick_ready_n]
+    set pick_n $pick_ready_n
+}
 wire_spare [take_spare nor2 $point "read-back, with sub_floor"] [list A $pick_n B $floor_n Y $pick]
 wire_spare [take_spare or2 $point "read-back, into response bit 1"] [list A $response_old B $pick Y $response]
 attach $response_flop D $response
