@@ -480,28 +480,32 @@ that of MIN and MAX.
 
 The 1.2 base takes the compact outline's IR ECO script, which finds its
 places by query from the base's own drop report. Its targets are set from
-the base top's whole run before its ECO (run st-2, steady-state power-virus
-load, each unit counted with su-3's 16.34 mW): VDD 10.49 mV (1.499%) at
-unit 3's node, VSS 11.33 mV (1.619%) at a clock leaf buffer on the spine's
-west edge, both within the top's 1.8% share. As in section 9.2, each
-target removes a quarter of its net's worst drop, and the hot spots are
-the regions above the targets. They are release 1.1's regions; on VDD the
-spine's west band reaches 2 um further south.
+the base top's whole run before its ECO, under the steady-state power-virus
+load. As in section 9.2, each target removes a quarter of its net's worst
+drop, and the hot spots are the regions above the targets, release 1.1's
+regions with the spine's west band on VDD reaching 2 um further south. The
+table below gives them for release 1.2.1 (run cr-t, each unit counted with
+cr-u's 16.55 mW) and for release 1.2 (run st-2, su-3's 16.34 mW).
 
-=====  ==============  ==============  =================================================
-Net    Worst before    Target          Hot spots (regions above the target)
-=====  ==============  ==============  =================================================
-VDD    10.49 mV        7.87 mV         units 3, 4 and 5 and the spine beside them
-                                       (x 68.7 to 235.9, y 96.2 to 222.4 um); the spine's
-                                       west band (x 0 to 68.7, y 183.0 to 222.4 um)
-VSS    11.33 mV        8.50 mV         the spine's west band (x 0 to 68.7, y 133.0 to
-                                       222.4 um); units 0 and 7
-=====  ==============  ==============  =================================================
+=======  =====  ==============  ==============  ==========================================
+Release  Net    Worst before    Target          Worst place before the ECO
+=======  =====  ==============  ==============  ==========================================
+1.2.1    VDD    10.63 mV        7.97 mV         unit 3's node
+1.2.1    VSS    9.88 mV         7.41 mV         a clock leaf buffer on the spine's west
+                                                edge
+1.2      VDD    10.49 mV        7.87 mV         unit 3's node
+1.2      VSS    11.33 mV        8.50 mV         a clock leaf buffer on the spine's west
+                                                edge
+=======  =====  ==============  ==============  ==========================================
 
-Both levels' worst drops times 1.25 stay within 3% per rail, and the ECO
-keeps the netlist, placement, ports, pins and outline and changes only M8,
-M9 and the V7 and V8 cuts. The configuration ``salu-eco-spare`` holds the
-worse net's bound as its goal (7.87 mV).
+The hot spots on VDD are units 3, 4 and 5 and the spine beside them (x
+68.7 to 235.9, y 96.2 to 222.4 um) and the spine's west band (x 0 to 68.7,
+y 183.0 to 222.4 um). On VSS they are the spine's west band (x 0 to 68.7,
+y 133.0 to 222.4 um) and units 0 and 7. Both levels' worst drops times
+1.25 stay within 3% per rail, and the ECO keeps the netlist, placement,
+ports, pins and outline and changes only M8, M9 and the V7 and V8 cuts.
+The configuration ``salu-eco-spare`` holds the worse net's drop to 7.87 mV,
+release 1.2's lower target, which lies below release 1.2.1's VDD target.
 
 10.5 Tests
 ----------

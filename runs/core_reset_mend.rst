@@ -120,3 +120,81 @@ the access, 34 and 35 within 4 ring cycles of the rise.
 With cr-1 the sign-off command's ``mutants`` check, which runs the second
 bench too, passed at both levels (unit 512 s, with the sweep repeated for
 every mutant).
+
+4 Layout and sign-off of release 1.2.1
+======================================
+
+``RECORD=1 make signoff`` (``OUTLINE=spare``) built the 1.2 base again from
+the mended RTL, at release 1.2's unit width of 167.184 um, ran each level's
+whole sign-off with ``--record``, made the IR ECO and revision SUB_FLOOR's
+metal ECO on the new base, and ran the project's own checks. It was resumed
+once from ``func-layout`` (``SIGNOFF_FROM``), after the SUB_FLOOR ECO
+script stopped on the new base: its synthesis had built FOLD's address
+select in one polarity only, and the mended node's response load select has
+the ring reset folded in. The script now takes a spare inverter for the
+missing polarity and puts the ring reset back with a spare OR2 (commit
+aa72c68). The table below compares the runs with release 1.2's.
+
+================================  ===============================  ================  =========
+Figure                            Release 1.2.1 (this build)       Release 1.2       Runs
+================================  ===============================  ================  =========
+base unit setup, hold             +55.7 ps, +6.8 ps                +54.4, +7.0 ps    cr-u
+base unit cells at synthesis      5,661                            5,615             cr-u
+unit utilization, drop            54.18%, 0.294%                   53.88%, 0.261%    cr-u
+top before the IR ECO             +89.8 ps, +7.0 ps                +100.6, +2.1 ps   cr-t
+top drop before the ECO           VDD 10.63 mV, VSS 9.88 mV        10.49, 11.33 mV   cr-t
+top after the ECO                 +88.1 ps, +6.8 ps                +99.4, +2.8 ps    cr-e
+top drop after the ECO            VDD 7.55 mV, VSS 6.23 mV         7.46, 7.02 mV     cr-e
+power, steady state               158.23 mW                        156.18 mW         cr-e
+revised unit                      +55.7 ps, +6.8 ps, 0 cells       +54.2, +6.4 ps,   cr-fu-1
+                                  changed, 52 nets routed again    44 nets
+flat timing, final design         setup +59.1 ps, hold +6.8 ps,    +55.1, +6.4 ps,   own
+                                  skew 75.9 ps                     66.1 ps           checks
+================================  ===============================  ================  =========
+
+``salu_unit-spare`` (cr-u), ``salu-spare`` (cr-t) and ``salu-eco-spare``
+(cr-e) passed. The IR ECO's targets check (``make eco-targets``) met both
+nets' drop targets (VDD 7.55 against 7.97 mV, VSS 6.23 against 7.41 mV). The
+VSS hot-spot rule is met on this base (worst place at unit 2), so VSS is off
+the open list; VDD's worst stays at unit 3's node and its row stands in
+``signoff/pending``. The hot-spot regions are release 1.1's and were not
+drawn again from cr-t's map. Flat timing before and after the IR ECO and on
+the final design, the three targets tables (14 of 14 each), the
+SUB_FLOOR timing, the gate-level directed runs, the scan flush, the
+four-state reset and BIST simulations and ``make handoff`` passed.
+
+The revised unit (cr-fu-1) failed only its goal of a drop no higher than
+the base's plus 1%, which still held release 1.2's base figure (0.264%)
+against this base's 0.294%, the revised unit's own figure too. The goal
+now follows the base it is made on (0.297%), and the run was repeated as
+cr-fu. The top with the revised unit (cr-ft) failed ``levels``, which
+reads cr-fu-1's verdict, and its goal of a drop no higher than the base
+top's after its ECO plus 1%, which held release 1.2's 7.53 mV against
+7.556 mV; that goal is 7.63 mV now (cr-e's 7.553 mV plus 1%), and cr-ft was
+not run again. Its ``frozen`` check refused again as the sign-off command's
+fault in ``signoff/pending`` states, and ``make func-top-unchanged`` passed.
+Setup and hold of cr-ft are cr-e's (+88.1 ps, +6.8 ps), 158.27 mW.
+
+5 Releases as delivered
+=======================
+
+Releases 1.0, 1.1 and 1.2 were built again as delivered from commit 7446fe4
+in a work tree, beside the build above (run cr-rel): 6 of 6, 6 of 6 and 9
+of 9 layouts equal the releases' digests. The first attempt at release 1.0
+took the 1.2 base's unit width from the calling make's environment and
+differed; the work tree's make now runs without this Makefile's settings.
+
+6 Not run and open
+==================
+
+* No release build of 1.2.1: its runs are development runs with
+  ``--record``, and ``RELEASE=1 make signoff`` on a clean checkout has not
+  run.
+* cr-ft was not repeated after its goal and cr-fu, so no ``salu-func`` run
+  of release 1.2.1 has passed every check but ``frozen``.
+* The speed grade's layouts were not built again with the mend.
+* The sweep runs 27 s, in the second bench only, so gate-level simulation
+  does not run it; the mutant check repeats it for every mutant.
+* On node 8 an ``INSTR`` word resets to 0, so a read done with 0 after the
+  core runs again cannot be told from a legal one there; node 0's
+  ``MAX_AGE`` (reset 0x7FFF) catches that case.

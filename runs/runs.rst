@@ -1371,3 +1371,92 @@ commit with the changes that its record describes.
      - 19,775
      - 4,869
      - *Core reset mend*
+   * - cr-rel
+     - d74d593+
+     - salu_unit, salu
+     - the release lane of RECORD=1 make signoff: make
+       release-1.0-layouts, release-1.1-layouts and release-1.2-layouts,
+       each building the release's final layouts as delivered from
+       commit 7446fe4 in a work tree under build/releases (with that
+       commit's whole unit runs and top extraction, power and drop): 6
+       of 6, 6 of 6 and 9 of 9 equal the releases' digests (52 s after
+       an earlier build of release 1.0's, 1,684 s, 1,768 s)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-e
+     - d74d593+
+     - salu
+     - same build: make eco (the compact IR ECO script on cr-t's drop
+       report, 66 straps, no signal net touched), then signoff run
+       signoff/salu_ir_eco.toml -D variant=spare --record, SIGNOFF PASS
+       salu-eco-spare, 31 checks; +88.1 / +6.8 ps, 158.23 mW, drop VDD
+       7.55 mV (1.079%) at unit 3, VSS 6.23 mV (0.889%) at unit 2, goal
+       7.87 mV met; 3,186 s
+     - +88.1
+     - --
+     - +6.8
+     - --
+     - 0
+     - --
+     - 4,869
+     - *Core reset mend*
+   * - cr-fu-1
+     - aa72c68+
+     - salu_unit
+     - same build from func-layout (SIGNOFF_FROM): revision SUB_FLOOR's
+       metal ECO on the 1.2.1 base (after the ECO script learned the
+       base's select polarity and the folded ring reset), then signoff
+       run signoff/salu_unit_func_eco.toml --record: SIGNOFF FAIL
+       salu_unit-func on goals only, ir_drop_pct 0.294% against the
+       goal's 0.264%, which was release 1.2's base figure plus 1%; 0
+       cells added, removed, moved or resized, 52 nets routed again;
+       +55.7 / +6.8 ps, 16.56 mW
+     - +55.7
+     - --
+     - +6.8
+     - --
+     - 0
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-ft
+     - aa72c68+
+     - salu
+     - same build: make func-top (the top after its IR ECO with the
+       revised unit's views and GDS), signoff run
+       signoff/salu_func_eco.toml --record: SIGNOFF FAIL salu-func on
+       levels (cr-fu-1's FAIL verdict), goals (7.556 mV against release
+       1.2's 7.53 mV, now 7.63 mV from cr-e, not run again) and frozen
+       OPEN (the pending tool row); +88.1 / +6.8 ps, 158.27 mW, VDD 7.56
+       mV, VSS 6.23 mV; make func-top-unchanged PASS
+     - +88.1
+     - --
+     - +6.8
+     - --
+     - 0
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-own
+     - aa72c68+
+     - salu_unit, salu
+     - same build, the own checks: flat timing before and after the IR
+       ECO and of the final design PASS (final: setup +59.1 ps, hold
+       +6.8 ps, skew 75.9 ps), targets 14 of 14 three times, sub-floor-
+       timing, gate-runs, scan-sim, reset-sim, bist-sim and handoff
+       PASS; eco-targets OPEN (drops met, VDD 7.55 <= 7.97 mV, VSS 6.23
+       <= 7.41 mV; VDD hot-spot rule open, VSS met)
+     - +59.1
+     - --
+     - +6.8
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*

@@ -7,8 +7,9 @@
 # measured here; make func-top-unchanged compares the layouts instead
 # (signoff/pending).
 
-# Static drop no higher than the 1.2 base's after its IR ECO (run se-1: VDD
-# 7.458 mV) plus 1% of it, since the spares that the patch uses now switch.
+# Static drop no higher than the base top's after its IR ECO plus 1% of it,
+# since the spares that the patch uses now switch: the 1.2.1 base's 7.553 mV
+# (run cr-e, VDD), release 1.2's 7.458 mV (run se-1).
 [[goal]]
 figure = "ir_drop_mv"
-max    = 7.53
+max    = 7.63
