@@ -146,7 +146,7 @@ top drop before the ECO           VDD 10.63 mV, VSS 9.88 mV        10.49, 11.33 
 top after the ECO                 +88.1 ps, +6.8 ps                +99.4, +2.8 ps    cr-e
 top drop after the ECO            VDD 7.55 mV, VSS 6.23 mV         7.46, 7.02 mV     cr-e
 power, steady state               158.23 mW                        156.18 mW         cr-e
-revised unit                      +55.7 ps, +6.8 ps, 0 cells       +54.2, +6.4 ps,   cr-fu-1
+revised unit                      +55.7 ps, +6.8 ps, 0 cells       +54.2, +6.4 ps,   cr-fu
                                   changed, 52 nets routed again    44 nets
 flat timing, final design         setup +59.1 ps, hold +6.8 ps,    +55.1, +6.4 ps,   own
                                   skew 75.9 ps                     66.1 ps           checks
@@ -166,8 +166,9 @@ four-state reset and BIST simulations and ``make handoff`` passed.
 The revised unit (cr-fu-1) failed only its goal of a drop no higher than
 the base's plus 1%, which still held release 1.2's base figure (0.264%)
 against this base's 0.294%, the revised unit's own figure too. The goal
-now follows the base it is made on (0.297%), and the run was repeated as
-cr-fu. The top with the revised unit (cr-ft) failed ``levels``, which
+now follows the base it is made on (0.297%), and the run repeated as
+cr-fu gave ``SIGNOFF PASS salu_unit-func`` (+55.7 ps, +6.8 ps, drop
+0.294%, 52 nets routed again). The top with the revised unit (cr-ft) failed ``levels``, which
 reads cr-fu-1's verdict, and its goal of a drop no higher than the base
 top's after its ECO plus 1%, which held release 1.2's 7.53 mV against
 7.556 mV; that goal is 7.63 mV now (cr-e's 7.553 mV plus 1%), and cr-ft was
@@ -190,8 +191,10 @@ differed; the work tree's make now runs without this Makefile's settings.
 * No release build of 1.2.1: its runs are development runs with
   ``--record``, and ``RELEASE=1 make signoff`` on a clean checkout has not
   run.
-* cr-ft was not repeated after its goal and cr-fu, so no ``salu-func`` run
-  of release 1.2.1 has passed every check but ``frozen``.
+* cr-ft was not repeated whole after its goal and cr-fu, so no
+  ``salu-func`` run of release 1.2.1 has passed every check but
+  ``frozen``. A partial re-check beside cr-fu (cr-ft2) could not read the
+  unit's report while cr-fu rewrote it.
 * The speed grade's layouts were not built again with the mend.
 * The sweep runs 27 s, in the second bench only, so gate-level simulation
   does not run it; the mutant check repeats it for every mutant.

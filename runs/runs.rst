@@ -1460,3 +1460,35 @@ commit with the changes that its record describes.
      - --
      - --
      - *Core reset mend*
+   * - cr-ft2
+     - af8bf97
+     - salu
+     - signoff run signoff/salu_func_eco.toml --only power,ir,goals (own
+       --out), meant to re-check cr-ft's drop against its re-derived
+       goal: ERROR on power and ir (the unit's report was being
+       rewritten by cr-fu, started beside it) and goals (figures of
+       checks not run); no figure; cr-ft stays unrepeated
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*
+   * - cr-fu
+     - af8bf97
+     - salu_unit
+     - signoff run signoff/salu_unit_func_eco.toml --record on cr-fu-1's
+       layout, with the drop goal following the 1.2.1 base (0.297%):
+       SIGNOFF PASS salu_unit-func, 29 checks; +55.7 / +6.8 ps, 16.56
+       mW, drop 0.294%, 0 cells added, removed, moved or resized, 52
+       nets routed again, 992 s
+     - +55.7
+     - --
+     - +6.8
+     - --
+     - 0
+     - 5,668
+     - 1,036
+     - *Core reset mend*
