@@ -194,7 +194,10 @@ differed; the work tree's make now runs without this Makefile's settings.
 * cr-ft was not repeated whole after its goal and cr-fu, so no
   ``salu-func`` run of release 1.2.1 has passed every check but
   ``frozen``. A partial re-check beside cr-fu (cr-ft2) could not read the
-  unit's report while cr-fu rewrote it.
+  unit's report while cr-fu rewrote it. After cr-fu, ``--only
+  levels,power,ir`` (cr-ft3) passed: ``levels`` reads cr-fu's PASS, and
+  the drop (VDD 7.56 mV) lies within the goal of 7.63 mV, which that
+  partial run does not judge.
 * The speed grade's layouts were not built again with the mend.
 * The sweep runs 27 s, in the second bench only, so gate-level simulation
   does not run it; the mutant check repeats it for every mutant.

@@ -1492,3 +1492,19 @@ commit with the changes that its record describes.
      - 5,668
      - 1,036
      - *Core reset mend*
+   * - cr-ft3
+     - f7fe8c9
+     - salu
+     - signoff run signoff/salu_func_eco.toml --only levels,power,ir
+       (own --out) after cr-fu: SIGNOFF PARTIAL, levels PASS (cr-fu's
+       verdict), power PASS 158.27 mW, ir PASS VDD 7.56 mV (1.079%), VSS
+       6.23 mV; the drop is within the re-derived goal of 7.63 mV, which
+       this partial run does not judge; the whole run was not repeated
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Core reset mend*
