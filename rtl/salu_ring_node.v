@@ -223,7 +223,13 @@ module salu_ring_node (
     reg        response_refuse;
     reg [31:0] response_data;
 
-    wire new_request = request_core & ~acknowledge;
+    // No access from the core edge at which ring_ready_core is low.
+    // ring_rst_n comes from a ring_clk register, and the ring side clears
+    // the frame fields one ring edge after it falls; ring_ready_core falls
+    // within two core edges of ring_rst_n, which is less than a ring cycle
+    // for core_clk periods up to 1.2 ns, so no access reads the fields
+    // while they change.
+    wire new_request = request_core & ~acknowledge & ring_ready_core;
     wire core_open   = core_rst_n & (settle_count == 4'd0);
 
     // A request can reach the core side up to one ring cycle and three core
