@@ -1047,11 +1047,12 @@ define patched_copy
 	mv $(1).new $(1)
 endef
 
-# tb/ is locked. The core reset tests are a patch of the bench, applied to
-# a copy that the base configurations (design.json, designs/salu_unit.json)
-# read, and after revision SUB_FLOOR's patches to the copies below.
+# tb/ is locked. The core reset tests and the ring reset sweep with its ring
+# access check are patches of the bench, applied to a copy that the base
+# configurations (design.json, designs/salu_unit.json) read, and after
+# revision SUB_FLOOR's patches to the copies below.
 BENCH_SRC     := build/bench/src
-BENCH_PATCHES := eco/core_reset_bench.patch
+BENCH_PATCHES := eco/core_reset_bench.patch eco/ring_reset_bench.patch
 
 bench-sources:
 	$(call patched_copy,$(BENCH_SRC),tb,$(BENCH_PATCHES))

@@ -58,8 +58,8 @@ sdc  = ["constraints/salu_bist.sdc"]
 # port's directed reset run join them for the same reason.
 [[extra_bench]]
 top      = "salu_tb"
-files    = ["build/bench/src/tb/salu_ref_model.sv", "build/bench/src/tb/salu_tb.sv"]
-plusargs = ["+test=saturate", "+test=rewrite +seed=8", "+test=ring_core_reset", "+test=result_reset"]
+files    = ["build/bench/src/tb/salu_ref_model.sv", "build/bench/src/tb/salu_tb.sv", "build/bench/src/tb/salu_ring_access_check.sv"]
+plusargs = ["+test=saturate", "+test=rewrite +seed=8", "+test=ring_core_reset", "+test=result_reset", "+test=ring_reset_access"]
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -118,7 +118,7 @@ reason = "core-side acknowledge of the handshake, through salu_sync into ring_cl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data"]
-reason = "frame fields held by the ring side from request until acknowledge, read by core_clk only while the synchronized request is high"
+reason = "frame fields held by the ring side from request until acknowledge and cleared by the ring reset one ring edge after the node's ring_rst_n falls; read by core_clk only while the synchronized request is high and the synchronized ring reset is not, which falls within two core edges of ring_rst_n, before the fields change"
 
 [[crossing]]
 scheme = "qualified"
