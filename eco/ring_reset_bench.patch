@@ -119,7 +119,7 @@
              "protocol":   begin max_cycles = 40000;  test_protocol();       end
 --- /dev/null
 +++ tb/salu_ring_access_check.sv
-@@ -0,0 +1,84 @@
+@@ -0,0 +1,85 @@
 +// ============================================================================
 +// salu_ring_access_check.sv  --  register accesses of every ring node
 +// ============================================================================
@@ -181,7 +181,8 @@
 +                $display("ERROR ring access check: node %0d accessed register %h (write %b) while its ring side is in reset",
 +                         node_address, reg_address, reg_write);
 +                $error("ring access check: node %0d access in ring reset", node_address);
-+            end else if (started && {reg_write, reg_address, reg_write_data} !== fields_before) begin
++            end
++            if (started && {reg_write, reg_address, reg_write_data} !== fields_before) begin
 +                $display("ERROR ring access check: node %0d accessed register %h (write %b) with fields that changed since the core edge before (%h, now %h)",
 +                         node_address, reg_address, reg_write, fields_before, {reg_write, reg_address, reg_write_data});
 +                $error("ring access check: node %0d fields changed under an access", node_address);
