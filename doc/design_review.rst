@@ -15,8 +15,9 @@ design.
 1 Runs
 ======
 
-The RTL was frozen at d7aeb0a for releases 1.0 to 1.2. Its one change
-since is the core reset mend (commit 66a34cc), which row DR-05 covers.
+The RTL was frozen at d7aeb0a for releases 1.0 to 1.2. Its changes since
+are the core reset mend (commit 66a34cc) and the ring node's guard against
+register accesses in a ring reset (commit e8136d4), which row DR-05 covers.
 Every cover in section 2 comes from the clean build c1, a fresh checkout of
 b5882af built by ``make signoff``, unless the row says otherwise. The runs of that build
 are listed below.
@@ -118,16 +119,24 @@ The table below gives every finding.
        in reset, and refuses without an access each one that reaches it in
        reset or in the 12 core cycles after. Only the ring reset clears the
        handshake and the held response, and the ring side always waits for
-       the answer (commit 66a34cc, *Core reset mend*).
-     - ``test=ring_core_reset`` in cr-u and cr-t, which sweeps core resets
+       the answer (commit 66a34cc, *Core reset mend*). The core side makes
+       no register access from the core edge at which it sees the ring
+       reset, a ring edge before the ring reset clears the frame fields
+       (commit e8136d4, *Ring reset mend*).
+     - ``test=ring_core_reset`` in ra-u and ra-t, which sweeps core resets
        of 4 to 8 edges over the ring phase around writes and reads at node
        0 and node 8 and checks status, data and the register after the
-       reset, and which fails on the RTL before the mend (run cr-0).
-       ``test=core_reset,seed=5`` in cr-u and cr-t, whose frames around
-       the reset are judged on their data. ``test=ring_reset,seed=6`` in
-       c1-t and c1-u, in which the frame after a cut write is done. The
-       ``crossings`` check of cr-u and cr-t found every crossing listed,
-       with the reset and the handshake through synchronizers.
+       reset, and which fails on the RTL before the core reset mend (run
+       cr-0). ``test=core_reset,seed=5`` in ra-u and ra-t, whose frames
+       around the reset are judged on their data. ``test=ring_reset,seed=6``
+       in c1-t and c1-u, in which the frame after a cut write is done.
+       ``test=ring_reset_access`` in ra-u and ra-t, which sweeps ring
+       resets over write frames at node 0 and node 2 with an access check
+       bound into every ring node, and which fails on the RTL before the
+       ring reset guard (run ra-0). The ``crossings`` check of ra-u and
+       ra-t found every crossing listed, with the reset and the handshake
+       through synchronizers. The second bench's runs count in the
+       ``coverage`` and ``mutants`` checks only.
    * - DR-06
      - A BIST start in mid-traffic takes the bank ports from live updates.
      - serious

@@ -18,7 +18,8 @@ for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
 Releases 1.0 to 1.2 were built from the RTL of commit d7aeb0a. Release
 1.2.1 and the speed grade are built from ``rtl/`` as it stands, which
 differs from it only by the core reset mend of the ring node and the
-result lanes (section 2). A change to the RTL needs a reason from a report,
+result lanes, and by the ring node's guard against accesses in a ring reset
+(section 2). A change to the RTL needs a reason from a report,
 a review finding or a failing test, named in its commit message and in the
 runs records. Release 1.2's change of function is a patch applied to a
 copy, and leaves ``rtl/`` as it is (section 10).
@@ -75,7 +76,13 @@ ended while ``core_rst_n`` was low, and they end before the request of a
 frame 4 ``ring_clk`` cycles after ``core_rst_n`` rises, for ``core_clk``
 periods from 0.4 to 1.2 ns. Only the ring reset clears the acknowledge and
 the held response, so a core reset leaves an answer in flight as it is,
-and the ring side always waits for it. Each result lane loads zero while
+and the ring side always waits for it. The core side makes no register
+access from the ``core_clk`` edge at which its synchronized copy of the
+ring reset is low. That copy falls within two ``core_clk`` edges of the
+node's ``ring_rst_n``, which comes from a ``ring_clk`` register, and the ring
+side clears the frame fields one ``ring_clk`` edge after it, so for
+``core_clk`` periods up to 1.2 ns no access samples the fields while the
+ring reset changes them. Each result lane loads zero while
 the top is in reset, because a unit holds its last result for one edge
 more than the top.
 
@@ -484,14 +491,14 @@ the base top's whole run before its ECO, under the steady-state power-virus
 load. As in section 9.2, each target removes a quarter of its net's worst
 drop, and the hot spots are the regions above the targets, release 1.1's
 regions with the spine's west band on VDD reaching 2 um further south. The
-table below gives them for release 1.2.1 (run cr-t, each unit counted with
-cr-u's 16.55 mW) and for release 1.2 (run st-2, su-3's 16.34 mW).
+table below gives them for release 1.2.1 (run ra-t, each unit counted with
+ra-u's 16.55 mW) and for release 1.2 (run st-2, su-3's 16.34 mW).
 
 =======  =====  ==============  ==============  ==========================================
 Release  Net    Worst before    Target          Worst place before the ECO
 =======  =====  ==============  ==============  ==========================================
 1.2.1    VDD    10.63 mV        7.97 mV         unit 3's node
-1.2.1    VSS    9.88 mV         7.41 mV         a clock leaf buffer on the spine's west
+1.2.1    VSS    11.70 mV        8.77 mV         a clock leaf buffer on the spine's west
                                                 edge
 1.2      VDD    10.49 mV        7.87 mV         unit 3's node
 1.2      VSS    11.33 mV        8.50 mV         a clock leaf buffer on the spine's west

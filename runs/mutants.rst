@@ -97,18 +97,29 @@ acknowledge low, the design clears it when the acknowledge arrives, and the
 count is not read in that state. The two differ only when the first wait
 cycle already sees the acknowledge high.
 
-That can happen. When a core reset refuses a frame in the wait state, the
-node drops its request. If the core clock then makes no edge for several
-ring cycles, the core side leaves reset still seeing the old request and
-acknowledges it, and that acknowledge can meet the first wait cycle of the
-next frame. The mutant then sends only the last byte of that frame. With 4
-or 5 core edges in every ring cycle (0.943 ns against 4.0 ns, the periods
-of the ``func`` and ``bist`` modes) the old request has long fallen on the
-core side. The mutant is therefore equivalent at the specified clocks and
-not at any clock rate.
-``tests/mutants/ring_wait_count.sby`` proves the first (task ``ratio``) and
-finds the counterexample without the ratio (task ``free``, step 69). In the
-``shift`` mode both clocks run at 10 ns, but only the chains shift there.
+On the RTL of these runs (before the core reset mend) that could happen.
+When a core reset refused a frame in the wait state, the node dropped its
+request. If the core clock then made no edge for several ring cycles, the
+core side left reset still seeing the old request and acknowledged it, and
+that acknowledge could meet the first wait cycle of the next frame. The
+mutant then sent only the last byte of that frame. With 4 or 5 core edges
+in every ring cycle (0.943 ns against 4.0 ns, the periods of the ``func``
+and ``bist`` modes) the old request had long fallen on the core side. The
+mutant was therefore equivalent at the specified clocks and not at any
+clock rate. ``tests/mutants/ring_wait_count.sby`` proved the first (task
+``ratio``) and found the counterexample without the ratio (task ``free``,
+step 69). In the ``shift`` mode both clocks run at 10 ns, but only the
+chains shift there.
+
+The core reset mend removed the wait state's refusal branch, and the
+proof's patches no longer applied to the node (the runner reported
+``NO_PATCH``). Since commit 78958bf they follow the node as it stands,
+with the ring reset guard of *Ring reset mend*. On that RTL (run mp-2,
+``make mutant-proofs``, one thread) the ``ratio`` task passes in 503 s,
+its control fails at step 164, and the ``free`` task fails at step 70;
+that counterexample was not analysed, so which path breaks the mutant
+without the ratio on the current node is not stated here. The mutant is
+control 93 in the sign-off runs of release 1.2.1 (ra-u).
 
 2.4 Top 27, BIST write enable of bank 5 stuck at 1 in unit 5
 ------------------------------------------------------------

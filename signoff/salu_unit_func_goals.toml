@@ -24,8 +24,8 @@ figure = "nets_rerouted"
 max    = 100
 
 # Static drop no higher than the base's plus 1% of it, since the spares
-# that the patch uses now switch: the 1.2.1 base's 0.294% (run cr-u, VDD),
+# that the patch uses now switch: the 1.2.1 base's 0.2114% (run ra-u),
 # release 1.2's base 0.2614% (run su-1).
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.297
+max    = 0.214
