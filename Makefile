@@ -577,7 +577,7 @@ ECO_HOT_SPOTS := $(ECO_HOT_SPOTS_$(OUTLINE))
 # compact ECO's record, section 5).
 ECO_OPEN_base    :=
 ECO_OPEN_compact := VDD VSS
-ECO_OPEN_spare   := VDD
+ECO_OPEN_spare   := VDD VSS
 ECO_OPEN_fast    := VDD VSS
 ECO_OPEN := $(ECO_OPEN_$(OUTLINE))
 ECO_OPEN_REASON  := the five-column bump plan leaves this net's worst place at its farthest point from its columns

@@ -8,8 +8,8 @@
 # (signoff/pending).
 
 # Static drop no higher than the base top's after its IR ECO plus 1% of it,
-# since the spares that the patch uses now switch: the 1.2.1 base's 7.553 mV
-# (run cr-e, VDD), release 1.2's 7.458 mV (run se-1).
+# since the spares that the patch uses now switch: the 1.2.1 base's 7.538 mV
+# (run ra-e, VSS), release 1.2's 7.458 mV (run se-1).
 [[goal]]
 figure = "ir_drop_mv"
-max    = 7.63
+max    = 7.62
