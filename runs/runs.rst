@@ -1508,3 +1508,120 @@ commit with the changes that its record describes.
      - --
      - --
      - *Core reset mend*
+   * - ra-0
+     - c9f2f2f+
+     - salu
+     - the bench copy of c9f2f2f (make bench-sources) with
+       rtl/salu_ring_node.v of dfb2342 (before the ring reset guard),
+       built by tools/sim.sh two-state, +test=ring_reset_access with the
+       error limit raised: 96 register accesses while the node's ring
+       side was in reset (48 at node 0, 48 at node 2), 48 of them with
+       fields changed since the core edge before, all reads of register
+       0x00 with the cleared fields; first at 19,136 ns; without the
+       limit it stops at the first with exit 1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Ring reset mend*
+   * - ra-1
+     - c9f2f2f
+     - salu
+     - the same build on the mended rtl/ (e8136d4): PASS, 0 misses, 352
+       points; node 0 write dropped at 64 and in effect at 112, node 2 at
+       72 and 104; 3.8 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Ring reset mend*
+   * - ra-s
+     - c9f2f2f+
+     - salu
+     - the same build with the ring side's request never raised (a bad
+       input for the access check's reach rule): BENCH FAIL (frames
+       lost), and the reach rule fails at node 0 and node 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Ring reset mend*
+   * - mp-2
+     - 78958bf
+     - salu_unit
+     - make mutant-proofs (one thread) with the ring node proof's patches
+       following the current node: 5 of 5 as expected (bist_write_row
+       PASS 119 s, its control FAIL; ring_wait_count ratio PASS 503 s,
+       control FAIL at step 164, free FAIL at step 70); the run before
+       the patches were mended (mp-1, same day, 78958bf's parent) gave
+       NO_PATCH for the two ring node jobs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Mutant survivors*
+   * - ra-u
+     - b4d0cda+
+     - salu_unit
+     - RECORD=1 SIGNOFF_FROM=bench-sources make signoff (development
+       build of release 1.2.1 with the ring reset guard, OUTLINE=spare,
+       the release lane not run): the unit laid out again from synthesis
+       (router: +36.6 ps setup, +9.8 ps hold, 54%), signoff run
+       signoff/salu_unit.toml -D variant=spare --record, SIGNOFF PASS
+       salu_unit-spare, 28 checks; +50.7 / +10.0 ps, 16.55 mW,
+       utilization 54.28%, drop 1.48 mV (0.211%), 5,686 cells at
+       synthesis, mutants: survivors all 24, control 93 and 111 (the
+       answered ones of Mutant survivors), 1,134 s
+     - +50.7
+     - --
+     - +10.0
+     - --
+     - 0
+     - 5,686
+     - 1,042
+     - *Ring reset mend*
+   * - ra-t
+     - b4d0cda+
+     - salu
+     - same build: the top laid out again (104 s), signoff run
+       signoff/salu.toml -D variant=spare --record, SIGNOFF PASS
+       salu-spare, 30 checks; +97.4 / +7.6 ps, 158.76 mW, drop VDD 10.63 mV
+       (1.519%) at unit 3, VSS 11.70 mV (1.671%) at a clock leaf buffer
+       on the spine's west edge, 19,725 cells at synthesis, 2,950 s
+     - +97.4
+     - --
+     - +7.6
+     - --
+     - 0
+     - 19,725
+     - 4,948
+     - *Ring reset mend*
+   * - ra-e
+     - b4d0cda+
+     - salu
+     - same build: make eco (the compact IR ECO script on ra-t's drop
+       report, 62 straps, no signal net touched), signoff run
+       signoff/salu_ir_eco.toml -D variant=spare --record, SIGNOFF PASS
+       salu-eco-spare, 31 checks; +96.6 / +7.5 ps, 158.77 mW, drop VDD
+       7.50 mV (1.071%) at unit 3, VSS 7.54 mV (1.077%) at the same clock
+       leaf buffer, goal 7.87 mV met; 2,908 s
+     - +96.6
+     - --
+     - +7.5
+     - --
+     - 0
+     - --
+     - 4,948
+     - *Ring reset mend*
