@@ -204,10 +204,27 @@ proc lane_old_below {old_flops operand_flops op_flops result_flops} {
     foreach pair $pairs {
         lassign $pair old operand
         set op [expr {[next_word] & 7}]
-        set assignments [concat [word_assignments $old_flops $old] [word_assignments $operand_flops $operand] \
-            [word_assignments $op_flops $op]]
-        lappend vectors [list $assignments [expr {$old < $operand ? 1 : 0}]]
+        lappend vectors [list $old $operand $op]
     }
+    # Pairs that differ in one bit, every bit, so that a compare of part of
+    # the word fails; and pairs under every op code, so that a net of the
+    # compare gated by the op fails.
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set old [next_word]
+        lappend vectors [list $old [expr {$old ^ (1 << $bit)}] [expr {$bit & 7}]]
+    }
+    for {set index 0} {$index < 8} {incr index} {
+        set old [next_word]
+        set operand [next_word]
+        for {set op 0} {$op < 8} {incr op} {
+            lappend vectors [list $old $operand $op]
+        }
+    }
+    set vectors [lmap vector $vectors {
+        lassign $vector old operand op
+        list [concat [word_assignments $old_flops $old] [word_assignments $operand_flops $operand] \
+            [word_assignments $op_flops $op]] [expr {$old < $operand ? 1 : 0}]
+    }]
     lassign [nets_of_function $candidates $vectors] true_nets inverted_nets
 
     set found {}
