@@ -1625,3 +1625,55 @@ commit with the changes that its record describes.
      - --
      - 4,948
      - *Ring reset mend*
+   * - ra-fu-1
+     - b4d0cda+
+     - salu_unit
+     - same build: make func-synth func-eco (revision SUB_FLOOR's metal
+       ECO on the new base: 0 cells added, removed, moved or resized, 36
+       nets), signoff run signoff/salu_unit_func_eco.toml --record:
+       SIGNOFF FAIL salu_unit-func on rtl, equiv (31 of 1,072 registers'
+       next states differ, all u_pipe.u_lane_low.simple_q) and gatesim
+       (final netlist, test=sub_floor,seed=9: 206 errors); the ECO had
+       taken a net that matched the low lane's compare on its 30 vectors
+       only (_03774_); +50.4 / +10.1 ps, drop 0.211%
+     - +50.4
+     - --
+     - +10.1
+     - --
+     - 0
+     - 5,621
+     - 1,042
+     - *Ring reset mend*
+   * - ra-ft-1
+     - b4d0cda+
+     - salu
+     - same build: make func-top and signoff run
+       signoff/salu_func_eco.toml --record, started by the sequence after
+       ra-fu-1 and stopped after a few minutes, since its unit had
+       failed; no figure
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Ring reset mend*
+   * - ra-fu
+     - a1964ec
+     - salu_unit
+     - RECORD=1 SIGNOFF_FROM=func-layout make signoff in the same build,
+       after make func-eco with the ECO script of a1964ec (low lane
+       compare _03776_; 0 cells added, removed, moved or resized):
+       signoff run signoff/salu_unit_func_eco.toml --record, SIGNOFF PASS
+       salu_unit-func, 29 checks; +50.5 / +10.0 ps, 16.56 mW, drop 0.211%
+       (goal 0.214%), 36 nets routed again, mutant survivors the same
+       three as ra-u, 1,076 s
+     - +50.5
+     - --
+     - +10.0
+     - --
+     - 0
+     - 5,621
+     - 1,042
+     - *Ring reset mend*
