@@ -1677,3 +1677,38 @@ commit with the changes that its record describes.
      - 5,621
      - 1,042
      - *Ring reset mend*
+   * - ra-ft
+     - a1964ec
+     - salu
+     - same build: make func-top (the top after its IR ECO with ra-fu's
+       views and GDS), signoff run signoff/salu_func_eco.toml --record:
+       SIGNOFF OPEN salu-func, 30 checks passed, frozen OPEN (the pending
+       tool row: the same refusal, tried again); +96.6 / +7.5 ps, 158.81
+       mW, drop VDD 7.50 mV, VSS 7.54 mV, goal 7.62 mV met; 2,637 s; make
+       func-top-unchanged PASS
+     - +96.6
+     - --
+     - +7.5
+     - --
+     - 0
+     - --
+     - 4,948
+     - *Ring reset mend*
+   * - ra-own
+     - a1964ec
+     - salu_unit, salu
+     - same sequence, the own checks on the 1.2.1 layouts: eco-targets
+       OPEN (VDD 7.50 <= 7.97 mV, VSS 7.54 <= 8.77 mV met; both hot-spot
+       rules open), flat timing before and after the IR ECO and of the
+       final design PASS (final: setup +50.5 ps, hold +7.5 ps, core skew
+       51.2 ps), targets 14 of 14 three times, sub-floor-timing,
+       gate-runs, scan-sim, reset-sim, bist-sim and handoff (425 s) PASS;
+       the sequence printed 27 passed, 2 open, 0 failed
+     - +50.5
+     - --
+     - +7.5
+     - --
+     - --
+     - --
+     - --
+     - *Ring reset mend*

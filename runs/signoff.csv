@@ -111,20 +111,20 @@ salu-eco-spare,bench_rmw_window_cycles,4
 salu-eco-spare,bench_updates_per_unit_cycle,1
 salu-eco-spare,bench_workload_end_ns,25810.9
 salu-eco-spare,bench_workload_start_ns,10722.9
-salu-eco-spare,cell_area_um2,4869.36
+salu-eco-spare,cell_area_um2,4947.59
 salu-eco-spare,core_area_um2,80544.1
 salu-eco-spare,die_area_um2,87787.9
 salu-eco-spare,die_aspect,1.5
 salu-eco-spare,excepted_endpoints,2946
 salu-eco-spare,exceptions,13
-salu-eco-spare,hold_slack_ns,0.006809
+salu-eco-spare,hold_slack_ns,0.00754
 salu-eco-spare,max_delays_ns,0.9
 salu-eco-spare,period_ns,0.943
-salu-eco-spare,power_mw,158.225
-salu-eco-spare,setup_slack_ns,0.08809
-salu-eco-spare,synth_cells,19775
+salu-eco-spare,power_mw,158.774
+salu-eco-spare,setup_slack_ns,0.096563
+salu-eco-spare,synth_cells,19725
 salu-eco-spare,timed_endpoints,38294
-salu-eco-spare,wire_length_um,298450
+salu-eco-spare,wire_length_um,296169
 salu-fast,bench_cycles,31766
 salu-fast,bench_decision_latency_cycles,5
 salu-fast,bench_headers_per_cycle,1
@@ -153,20 +153,20 @@ salu-func,bench_rmw_window_cycles,4
 salu-func,bench_updates_per_unit_cycle,1
 salu-func,bench_workload_end_ns,25810.9
 salu-func,bench_workload_start_ns,10722.9
-salu-func,cell_area_um2,4869.36
+salu-func,cell_area_um2,4947.59
 salu-func,core_area_um2,80544.1
 salu-func,die_area_um2,87787.9
 salu-func,die_aspect,1.5
 salu-func,excepted_endpoints,2946
 salu-func,exceptions,13
-salu-func,hold_slack_ns,0.006809
+salu-func,hold_slack_ns,0.00754
 salu-func,max_delays_ns,0.9
 salu-func,period_ns,0.943
-salu-func,power_mw,158.271
-salu-func,setup_slack_ns,0.08809
-salu-func,synth_cells,19775
+salu-func,power_mw,158.813
+salu-func,setup_slack_ns,0.096563
+salu-func,synth_cells,19725
 salu-func,timed_endpoints,38294
-salu-func,wire_length_um,298450
+salu-func,wire_length_um,296169
 salu-spare,bench_cycles,30407
 salu-spare,bench_decision_latency_cycles,5
 salu-spare,bench_headers_per_cycle,1
@@ -174,20 +174,20 @@ salu-spare,bench_rmw_window_cycles,4
 salu-spare,bench_updates_per_unit_cycle,1
 salu-spare,bench_workload_end_ns,25810.9
 salu-spare,bench_workload_start_ns,10722.9
-salu-spare,cell_area_um2,4869.36
+salu-spare,cell_area_um2,4947.59
 salu-spare,core_area_um2,80544.1
 salu-spare,die_area_um2,87787.9
 salu-spare,die_aspect,1.5
 salu-spare,excepted_endpoints,2946
 salu-spare,exceptions,13
-salu-spare,hold_slack_ns,0.006989
+salu-spare,hold_slack_ns,0.007569
 salu-spare,max_delays_ns,0.9
 salu-spare,period_ns,0.943
-salu-spare,power_mw,158.214
-salu-spare,setup_slack_ns,0.089839
-salu-spare,synth_cells,19775
+salu-spare,power_mw,158.764
+salu-spare,setup_slack_ns,0.097446
+salu-spare,synth_cells,19725
 salu-spare,timed_endpoints,38294
-salu-spare,wire_length_um,298450
+salu-spare,wire_length_um,296169
 salu_unit-base,bench_cycles,30407
 salu_unit-base,bench_decision_latency_cycles,5
 salu_unit-base,bench_headers_per_cycle,1
@@ -255,19 +255,19 @@ salu_unit-func,bench_rmw_window_cycles,4
 salu_unit-func,bench_updates_per_unit_cycle,1
 salu_unit-func,bench_workload_end_ns,25810.9
 salu_unit-func,bench_workload_start_ns,10722.9
-salu_unit-func,cell_area_um2,1036.29
+salu_unit-func,cell_area_um2,1042.32
 salu_unit-func,core_area_um2,6139
 salu_unit-func,die_area_um2,6139
 salu_unit-func,excepted_endpoints,990
 salu_unit-func,exceptions,11
-salu_unit-func,hold_slack_ns,0.006783
+salu_unit-func,hold_slack_ns,0.010009
 salu_unit-func,max_delays_ns,0.9
 salu_unit-func,period_ns,0.943
-salu_unit-func,power_mw,16.557
-salu_unit-func,setup_slack_ns,0.055705
-salu_unit-func,synth_cells,5668
+salu_unit-func,power_mw,16.5567
+salu_unit-func,setup_slack_ns,0.050465
+salu_unit-func,synth_cells,5621
 salu_unit-func,timed_endpoints,8654
-salu_unit-func,wire_length_um,66227.9
+salu_unit-func,wire_length_um,65681.6
 salu_unit-spare,bench_cycles,30407
 salu_unit-spare,bench_decision_latency_cycles,5
 salu_unit-spare,bench_headers_per_cycle,1
@@ -275,16 +275,16 @@ salu_unit-spare,bench_rmw_window_cycles,4
 salu_unit-spare,bench_updates_per_unit_cycle,1
 salu_unit-spare,bench_workload_end_ns,25810.9
 salu_unit-spare,bench_workload_start_ns,10722.9
-salu_unit-spare,cell_area_um2,1036.29
+salu_unit-spare,cell_area_um2,1042.32
 salu_unit-spare,core_area_um2,6139
 salu_unit-spare,die_area_um2,6139
 salu_unit-spare,excepted_endpoints,984
 salu_unit-spare,exceptions,11
-salu_unit-spare,hold_slack_ns,0.006756
+salu_unit-spare,hold_slack_ns,0.010016
 salu_unit-spare,max_delays_ns,0.9
 salu_unit-spare,period_ns,0.943
-salu_unit-spare,power_mw,16.5512
-salu_unit-spare,setup_slack_ns,0.055653
-salu_unit-spare,synth_cells,5661
+salu_unit-spare,power_mw,16.5517
+salu_unit-spare,setup_slack_ns,0.05067
+salu_unit-spare,synth_cells,5686
 salu_unit-spare,timed_endpoints,8648
-salu_unit-spare,wire_length_um,65894.2
+salu_unit-spare,wire_length_um,65369.3
